@@ -2,13 +2,11 @@
 # check_floorplan.tcl  Placed design against floorplan and scan targets
 # ------------------------------------------------------------------
 
-foreach name {CORE_UTILIZATION ASPECT_RATIO SOUTH_ARM_MIN MACRO_CHANNEL MACRO_HALO
-  SCAN_CHAINS LOCKUP_CELL M6_SHARE_MAX M7_SHARE_MAX} {
-  if {![info exists ::env($name)]} {
-    puts "check_floorplan: FAIL  setting $name is not set"
-    exit 2
-  }
-}
+source [file join [file dirname [info script]] measure.tcl]
+set check_name check_floorplan
+set failures 0
+require_settings {CORE_UTILIZATION ASPECT_RATIO SOUTH_ARM_MIN MACRO_CHANNEL MACRO_HALO
+  SCAN_CHAINS LOCKUP_CELL M6_SHARE_MAX M7_SHARE_MAX}
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -16,33 +14,17 @@ if {$block eq "NULL"} {
   exit 2
 }
 set tech [[ord::get_db] getTech]
-set failures 0
-
-proc result {ok item detail} {
-  if {!$ok} {
-    incr ::failures
-  }
-  puts [format "check_floorplan: %-4s  %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
-}
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
 
 proc overlaps {box llx lly urx ury} {
   return [expr {[$box xMax] > $llx && [$box xMin] < $urx && [$box yMax] > $lly && [$box yMin] < $ury}]
 }
 
 proc property {name} {
-  set found [odb::dbIntProperty_find [ord::get_db_block] $name]
-  if {$found eq "NULL"} {
-    set found [odb::dbDoubleProperty_find [ord::get_db_block] $name]
-  }
-  if {$found eq "NULL"} {
-    result 0 outline "floorplan property $name missing"
+  if {[catch {block_property $name} value]} {
+    result 0 outline $value
     exit 1
   }
-  return [$found getValue]
+  return $value
 }
 
 # ------------------------------------------------------------------
@@ -70,22 +52,8 @@ result [expr {$at_corner && abs(2 * ($notch_urx - $notch_llx) - $width) <= [ord:
 result [expr {[um $notch_lly] >= $::env(SOUTH_ARM_MIN)}] "south arm" \
   [format "%.3f um tall (at least %s)" [um $notch_lly] $::env(SOUTH_ARM_MIN)]
 
-set l_area [expr {[um $width] * [um $height] - [um [expr {$notch_urx - $notch_llx}]] * [um [expr {$notch_ury - $notch_lly}]]}]
-set macro_area 0.0
-set placed_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set placed_area [expr {$placed_area + $area}]
-  }
-}
-set start [expr {([property synth_cell_area] + $macro_area) / $l_area}]
-result [expr {abs($start - $::env(CORE_UTILIZATION)) <= 0.01}] utilization \
-  [format "%.1f%% over the L at synthesis (setting %.0f%%), %.1f%% now" [expr {100.0 * $start}] \
-    [expr {100.0 * $::env(CORE_UTILIZATION)}] [expr {100.0 * ($placed_area + $macro_area) / $l_area}]]
+property synth_cell_area
+utilization_result
 
 # ------------------------------------------------------------------
 # Notch
@@ -470,85 +438,10 @@ result [expr {$lockups eq [list $last]}] "lockup latch" \
 
 result [expr {$routing_layers eq {M1 M2 M3 M4 M5 M6 M7}}] "routing layers" "$routing_layers"
 
-# Share of the tracks over the L that a strap takes, counting every track
-# whose minimum-width wire would break the wide-metal spacing to a strap
-proc strap_share {layer_name} {
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  set grid [$block findTrackGrid $layer]
-  if {$horizontal} {
-    lassign [$grid getGridPatternY 0] origin count step
-  } else {
-    lassign [$grid getGridPatternX 0] origin count step
-  }
-  set die [$block getDieArea]
-  set notch_llx [property notch_llx]
-  set notch_lly [property notch_lly]
-  set half_track [expr {[$layer getWidth] / 2.0}]
-
-  set blocked [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-        if {$horizontal} {
-          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high start end
-        } else {
-          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] low high start end
-        }
-        set spacing [$layer getSpacing [expr {$high - $low}] [expr {$end - $start}]]
-        set first [expr {int(ceil(($low - $spacing - $half_track - $origin) / double($step)))}]
-        set last [expr {int(floor(($high + $spacing + $half_track - $origin) / double($step)))}]
-        for {set track $first} {$track <= $last} {incr track} {
-          set centre [expr {$origin + $track * $step}]
-          if {$centre - $half_track >= $high + $spacing || $centre + $half_track <= $low - $spacing} continue
-          dict lappend blocked $track [list $start $end]
-        }
-      }
-    }
-  }
-
-  set total 0
-  set taken 0
-  for {set track 0} {$track < $count} {incr track} {
-    set centre [expr {$origin + $track * $step}]
-    if {$horizontal} {
-      set reach [expr {$centre < $notch_lly ? [$die xMax] : $notch_llx}]
-    } else {
-      set reach [expr {$centre < $notch_llx ? [$die yMax] : $notch_lly}]
-    }
-    incr total $reach
-    if {![dict exists $blocked $track]} continue
-    set covered 0
-    set edge 0
-    foreach span [lsort -integer -index 0 [dict get $blocked $track]] {
-      lassign $span start end
-      set start [expr {max($start, $edge)}]
-      set end [expr {min($end, $reach)}]
-      if {$end > $start} {
-        incr covered [expr {$end - $start}]
-        set edge $end
-      }
-    }
-    incr taken $covered
-  }
-  return [expr {double($taken) / $total}]
-}
-
-foreach {layer limit} [list M6 $::env(M6_SHARE_MAX) M7 $::env(M7_SHARE_MAX)] {
-  set share [strap_share $layer]
-  result [expr {$share <= $limit}] "$layer strap share" \
-    [format "%.1f%% of the tracks over the L (limit %.0f%%)" [expr {100.0 * $share}] [expr {100.0 * $limit}]]
-}
+strap_results
 
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
-if {$failures > 0} {
-  puts "check_floorplan: $failures failed"
-  exit 1
-}
-puts "check_floorplan: all passed"
+verdict

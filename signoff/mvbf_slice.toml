@@ -2,9 +2,14 @@
 # mvbf_slice.toml  Sign-off configuration of the slice
 # ------------------------------------------------------------------
 
-include = "signoff/mvbf_slice.limits.toml"
-design  = "design.json"
+include  = ["signoff/mvbf_slice.limits.toml", "$bump_sources"]
+design   = "design.json"
 patience = 3
+
+# Bump feed points of the final database, written by scripts/bump_sources.tcl.
+# Runs that judge no drop may point this at /dev/null.
+[vars]
+bump_sources = "build/mvbf_slice/bump_sources.toml"
 
 # ------------------------------------------------------------------
 # Built views
@@ -56,7 +61,43 @@ names  = ["scan_lockup*"]
 reason = "lockup latch between the register-port segment and the core flops of chain 7"
 
 # ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+# Register-port handshake between cfg_clk and core_clk, and the raw resets.
+# In shift the register port runs on core_clk, so only func has crossings.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.xreq_level"]
+to     = ["u_regs.u_req_sync.stage1_q"]
+reason = "request level, held until the acknowledge returns, into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xack_level"]
+to     = ["u_cfg.u_ack_sync.stage1_q"]
+reason = "acknowledge level, held until the request falls, into the register port's two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg.xreq_we", "u_cfg.xreq_addr", "u_cfg.xreq_wdata"]
+reason = "request fields load with the rise of xreq_level and hold until the acknowledge has fallen, and the core reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.xack_rdata"]
+reason = "read data loads with the rise of xack_level and holds until the next access, and the port takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+to     = ["u_core_rst_sync.stage1_q", "u_cfg_rst_sync.stage1_q"]
+modes  = ["func"]
+reason = "each raw reset enters only the first stage of its clock's two-flop reset synchronizer"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
+# The drop is fed at the bumps only, from the included feed points, because
+# a feed over every M7 strap would hide the spreading drop between bumps.
 [power]
 mode = "func"
