@@ -176,7 +176,7 @@ CI_JOBS        ?= 8
 
 ci:
 	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/results
-	@for step in ci-model ci-function ci-flow ci-early; do \
+	@for step in ci-model ci-function ci-flow ci-early ci-scan-flush ci-layout-checks; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "$$step pass" >> $(CI_DIR)/results; \
 	  else echo "$$step fail" >> $(CI_DIR)/results; fi; \
 	done
@@ -191,7 +191,8 @@ ci-model:
 	sh tests/cases/four_state/run.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) \
+	  -D bump_sources=/dev/null --out build/signoff/ci_function
 
 # CI places without timing to stay near twenty minutes: its checks judge the
 # floorplan, grid, chains and constraints, not slack. make place is timing-driven.
@@ -202,7 +203,67 @@ ci-flow: synth
 
 ci-early:
 	$(MAKE) --no-print-directory $(RESULTS_DIR)/3_scan_stitch.odb $(CI_PLACE)
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_scan_stitch.odb --out build/signoff/ci_early
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_scan_stitch.odb -D bump_sources=/dev/null \
+	  --out build/signoff/ci_early
+
+# ------------------------------------------------------------------
+# Scan flush
+# ------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-selftest ci-scan-flush ci-layout-checks
+
+SCAN_FLUSH := tests/cases/scan_flush
+
+scan-flush: $(RESULTS_DIR)/6_final.odb
+	bash $(SCAN_FLUSH)/run.sh $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/scan_chains.txt
+
+scan-flush-selftest: $(RESULTS_DIR)/6_final.odb
+	bash $(SCAN_FLUSH)/run.sh --selftest $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/scan_chains.txt
+
+# CI has no final netlist, so it flushes the stitched placement that
+# ci-early leaves, and shows the check failing on its edited copies.
+ci-scan-flush:
+	@mkdir -p build/scanflush/ci
+	SCAN_FLUSH_DB=$(RESULTS_DIR)/3_scan_stitch.odb SCAN_FLUSH_NETLIST=build/scanflush/ci/stitch.v \
+	  $(OPENROAD) -no_init -no_splash -exit $(SCAN_FLUSH)/write_netlist.tcl \
+	  > build/scanflush/ci/write_netlist.log 2>&1 || { tail -n 20 build/scanflush/ci/write_netlist.log; exit 1; }
+	OUT=build/scanflush/ci bash $(SCAN_FLUSH)/run.sh --selftest build/scanflush/ci/stitch.v \
+	  $(RESULTS_DIR)/scan_chains.txt
+
+# The layout measurements and their planted faults, on the stitched placement
+ci-layout-checks:
+	$(MAKE) --no-print-directory layout-checks LAYOUT_CHECK_DB=3_scan_stitch.odb $(CI_PLACE)
+
+# ------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------
+# The layout is built from synthesis to GDS, the project's own checks run on
+# it, then sign-off judges it in both modes. Every own check runs even when
+# one fails, and the target fails if any own check or sign-off failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+SIGNOFF_DIR  := build/signoff/$(DESIGN_NAME)
+OWN_DIR      := build/signoff/own
+OWN_CHECKS   := clock-report layout-metrics ir-final scan-flush four-state
+
+.PHONY: signoff own-checks
+
+own-checks: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/results
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; then \
+	    echo "$$check pass" >> $(OWN_DIR)/results; \
+	  else echo "$$check fail" >> $(OWN_DIR)/results; tail -n 20 $(OWN_DIR)/$$check.log; fi; \
+	done
+	@cat $(OWN_DIR)/results
+
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/bump_sources.toml
+	-@$(MAKE) --no-print-directory own-checks
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \
+	  | tee $(OWN_DIR)/signoff.log || status=1; \
+	failed=$$(grep -c ' fail$$' $(OWN_DIR)/results); \
+	echo "signoff: own checks $$(grep -c ' pass$$' $(OWN_DIR)/results) passed, $$failed failed; $$(tail -n 1 $(OWN_DIR)/signoff.log)"; \
+	test $$status -eq 0 -a $$failed -eq 0
 
 # ------------------------------------------------------------------
 # Four-state simulation

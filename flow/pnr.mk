@@ -69,6 +69,29 @@ SLVT_SHARE_MAX    ?= 0.35
 SCAN_CHAINS       ?= 8
 LOCKUP_CELL       ?= DLLx1_ASAP7_75t_L
 
+# Clock tree and repair
+CTS_BUFFERS       ?= BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER   ?= BUFx24_ASAP7_75t_L
+CTS_WIRE_LAYER    ?= M5
+CTS_DELAY_DERATE  ?= 1
+SRAM_CLOCK_PIN    ?= clk
+SETUP_MARGIN      ?= 0
+HOLD_MARGIN       ?= 10
+
+# Routing
+MIN_ROUTING_LAYER ?= M2
+MAX_ROUTING_LAYER ?= M7
+MIN_CLOCK_LAYER   ?= M4
+ROUTING_ADJUSTMENT ?= 0.25
+ROUTE_END_ITERATION ?= 64
+
+# Fill, extraction and stream
+FILL_CELLS        ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+RCX_RULES         ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TEMPLATE  ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS          ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS   ?= fakeram.*
+
 # Drop estimate
 BUMP_PITCH        ?= 50
 BUMP_PAD          ?= 16
@@ -83,7 +106,9 @@ export DONT_USE_CELLS PLACE_SITE CORE_UTILIZATION ASPECT_RATIO SOUTH_ARM_MIN
 export MACRO_CHANNEL MACRO_HALO M6_SHARE_MAX M7_SHARE_MAX TAP_CELL TAP_DISTANCE
 export TAP_REACH_MAX PORT_BUFFER PLACE_DENSITY GPL_TIMING_DRIVEN SLVT_SHARE_MAX
 export SCAN_CHAINS LOCKUP_CELL BUMP_PITCH BUMP_PAD BUMP_EDGE_MAX SRAM_POWER_MW
-export IR_ACTIVITY IR_DROP_MAX_PCT
+export IR_ACTIVITY IR_DROP_MAX_PCT CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER
+export CTS_DELAY_DERATE SRAM_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_END_ITERATION FILL_CELLS RCX_RULES
 
 # ------------------------------------------------------------------
 # Stage rules
@@ -106,7 +131,8 @@ define pnr_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"; echo $$key > $@.key
 endef
 
-.PHONY: floorplan pdn place ci-place check-floorplan ir-estimate
+.PHONY: floorplan pdn place cts global-route route final gds clock-report ci-place \
+  ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
 $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) FORCE
 	$(call pnr_stage,floorplan,$(NETLIST),$(PLACE_SITE) $(CORE_UTILIZATION) \
@@ -133,9 +159,50 @@ $(RESULTS_DIR)/3_scan_stitch.odb: $(RESULTS_DIR)/3_gpl.odb FORCE
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_scan_stitch.odb $(SDC_FILE) FORCE
 	$(call pnr_stage,place,$< $(SDC_FILE),$(DONT_USE_CELLS) $(SLVT_SHARE_MAX))
 
+$(RESULTS_DIR)/4_1_tree.odb: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) FORCE
+	$(call pnr_stage,cts,$< $(SDC_FILE),$(DONT_USE_CELLS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
+	  $(CTS_WIRE_LAYER) $(CTS_DELAY_DERATE) $(SRAM_CLOCK_PIN))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_tree.odb $(SDC_FILE) FORCE
+	$(call pnr_stage,cts_repair,$< $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(DONT_USE_CELLS) \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) FORCE
+	$(call pnr_stage,global_route,$< $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
+	  $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+$(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb FORCE
+	$(call pnr_stage,detailed_route,$<,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_END_ITERATION))
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(SDC_FILE) FORCE
+	$(call pnr_stage,final,$< $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/report.tcl,$(FILL_CELLS))
+
+# The stream's technology file names the LEFs relative to the DEF's
+# folder, so it is made beside the DEF.
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb FORCE
+	@key=$$($(call hash_files,$< $(KLAYOUT_TEMPLATE) $(CELL_GDS),$(GDS_EMPTY_CELLS))); \
+	if $(call up_to_date,$@,$$key); then echo "gds: up to date ($$key)"; exit 0; fi; \
+	rm -f $@.key; echo "gds: streaming (log $(LOG_DIR)/gds.log)"; \
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
+	  --output $(RESULTS_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) \
+	  --reference-dir $(RESULTS_DIR) > $(LOG_DIR)/gds.log 2>&1 \
+	&& GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(LOG_DIR)/gds.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/gds.log; exit 1; }; \
+	! grep -i "warn" $(LOG_DIR)/gds.log | grep -i "via" \
+	  || { echo "gds: the stream lost vias"; exit 1; }; \
+	echo $$key > $@.key
+
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+global-route: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_2_route.odb
+final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 
 # CI stops after global placement and stitching, where the checker can
 # already see the floorplan, the grid and the chains.
@@ -145,10 +212,52 @@ ci-place: $(RESULTS_DIR)/3_scan_stitch.odb
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	$(call CHECK_FLOORPLAN,$<)
 
-# The map needs the GUI, which runs offscreen
-ir-estimate: $(RESULTS_DIR)/3_place.odb
+# Sign-off feeds the drop at the bump plan's points on the final database
+$(RESULTS_DIR)/bump_sources.toml: $(RESULTS_DIR)/6_final.odb
 	@mkdir -p $(LOG_DIR)
-	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -threads $(PNR_THREADS) \
-	  -exit scripts/ir_estimate.tcl \
-	  > $(LOG_DIR)/ir_estimate.log 2>&1 || { tail -n 30 $(LOG_DIR)/ir_estimate.log; exit 1; }
-	@grep '^ir_estimate:' $(LOG_DIR)/ir_estimate.log
+	@$(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/bump_sources.tcl \
+	  > $(LOG_DIR)/bump_sources.log 2>&1 || { tail -n 30 $(LOG_DIR)/bump_sources.log; exit 1; }
+	@grep '^bump_sources:' $(LOG_DIR)/bump_sources.log
+
+# Insertion and spread at the flops and SRAM clock pins, one corner a session
+CLOCK_DB ?= 6_final.odb
+clock-report: $(RESULTS_DIR)/$(CLOCK_DB)
+	@mkdir -p $(LOG_DIR)
+	@for corner in slow typical fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) \
+	    -exit scripts/clock_report.tcl > $(LOG_DIR)/clock_report_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/clock_report_$$corner.log; exit 1; }; \
+	  grep '^clock_report:' $(LOG_DIR)/clock_report_$$corner.log; \
+	done
+
+# $(call ir_estimate,DATABASE,LOG): drop estimate and map in RESULTS_DIR/ir/STAGE.
+# The map needs the GUI, which runs offscreen.
+define ir_estimate
+	@mkdir -p $(LOG_DIR)
+	@LAYOUT_DB=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash \
+	  -threads $(PNR_THREADS) -exit scripts/ir_estimate.tcl > $(LOG_DIR)/$(2).log 2>&1 \
+	  || { grep '^ir_estimate:' $(LOG_DIR)/$(2).log; tail -n 5 $(LOG_DIR)/$(2).log; exit 1; }
+	@grep '^ir_estimate:' $(LOG_DIR)/$(2).log
+endef
+
+ir-estimate: $(RESULTS_DIR)/3_place.odb
+	$(call ir_estimate,3_place.odb,ir_estimate)
+
+ir-final: $(RESULTS_DIR)/6_final.odb
+	$(call ir_estimate,6_final.odb,ir_final)
+
+layout-metrics: $(RESULTS_DIR)/6_final.odb
+	LAYOUT_DB=6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/layout_metrics.tcl
+
+# README pictures, committed with this rule as their generator
+layout-images: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/6_final.odb
+	LAYOUT_DB=$(RESULTS_DIR)/3_place.odb LAYOUT_IMAGE=doc/layout_placed.png LAYOUT_VIEW=placed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit scripts/layout_image.tcl
+	LAYOUT_DB=$(RESULTS_DIR)/6_final.odb LAYOUT_IMAGE=doc/layout_routed.png LAYOUT_VIEW=routed \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit scripts/layout_image.tcl
+
+# Planted faults on copies of a database take about a minute.
+# LAYOUT_CHECKS=ir adds the drop case, several minutes a rail.
+LAYOUT_CHECK_DB ?= 6_final.odb
+layout-checks: $(RESULTS_DIR)/$(LAYOUT_CHECK_DB)
+	OPENROAD=$(OPENROAD) LAYOUT_DB=$(LAYOUT_CHECK_DB) sh tests/cases/layout_checks/run.sh $(LAYOUT_CHECKS)

@@ -247,11 +247,14 @@ if {$sdc_mode ne "shift"} {
 }
 
 if {$sdc_mode eq "flow"} {
-  # scan_en is free in the flow and reaches register-port flops: bounded like a crossing from core_clk
-  set_max_delay $crossing_ps -ignore_clock_latency -from [get_ports scan_en] \
-    -to [get_clocks $cfg_func_clock]
-  # scan_en counts from core_clk: no hold relation to the register-port clock in func
-  set_false_path -hold -from [get_ports scan_en] -to [get_clocks $cfg_func_clock]
+  # scan_en is free in the flow and reaches register-port flops. It is held
+  # low under functional clocking and stays timed to cfg_clk_test, the
+  # register-port clock of shift. A bound here would start at the port's
+  # budget, which counts from the mean core arrival, and leave it 110 ps.
+  set_false_path -from [get_ports scan_en] -to [get_clocks $cfg_func_clock]
+  # Both sign-off modes hold scan_en constant, so its hold to any clock is
+  # left out of repair rather than padded with buffers on its whole fanout
+  set_false_path -hold -from [get_ports scan_en]
 }
 
 # ------------------------------------------------------------------
@@ -263,7 +266,7 @@ if {$sdc_mode eq "flow"} {
 # latch and no such path.
 set lockup_outputs [get_pins -quiet -of_objects \
   [get_cells -quiet -hierarchical -filter "ref_name == DLLx1_ASAP7_75t_L"] -filter "direction == output"]
-if {$sdc_mode ne "shift" && [llength $lockup_outputs]} {
+if {$sdc_mode eq "func" && [llength $lockup_outputs]} {
   # Chain 7 head: scan_in[7] counts from core_clk but feeds a register-port flop
   set_max_delay $crossing_ps -ignore_clock_latency -from [get_ports {scan_in[7]}] \
     -to [get_clocks $cfg_func_clock]
@@ -272,12 +275,11 @@ if {$sdc_mode ne "shift" && [llength $lockup_outputs]} {
 
 }
 if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
-  # Scan link from the register-port segment into the core, asynchronous
-  # outside shift. Only the flow sees it: in func scan_en is held low, so the
-  # scan input of the first core flop carries no path there.
-  set_max_delay $crossing_ps -ignore_clock_latency -from [get_clocks $cfg_func_clock] \
-    -through $lockup_outputs -to [get_clocks core_clk]
-  # Scan link: hold matters only in shift, where both ends run on core_clk
-  set_false_path -hold -from [get_clocks $cfg_func_clock] \
-    -through $lockup_outputs -to [get_clocks core_clk]
+  # Chain 7 head under functional clocking, like scan_en above
+  set_false_path -from [get_ports {scan_in[7]}] -to [get_clocks $cfg_func_clock]
+  # Scan link from the register-port segment into the core under functional
+  # clocking. Only the flow sees it, and only shift uses it, where both ends
+  # run on core_clk (cfg_clk_test after the tree) and stay timed. A bound
+  # here would be read through the transparent latch from its opening edge.
+  set_false_path -from [get_clocks $cfg_func_clock] -through $lockup_outputs -to [get_clocks core_clk]
 }

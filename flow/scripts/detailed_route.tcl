@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# detailed_route.tcl  Detailed route and post-route antenna repair
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] platform.tcl]
+require_env {MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_END_ITERATION}
+
+load_stage 5_1_grt.odb
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} {
+  error "detailed_route: the database holds no global route"
+}
+
+set report_dir [file join $::env(RESULTS_DIR) reports]
+file mkdir $report_dir
+set route_args [list \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -output_drc [file join $report_dir route_drc.rpt] \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+
+detailed_route {*}$route_args
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file [file join $report_dir antenna_route.rpt]
+
+if {![design_is_routed]} {
+  error "detailed_route: nets left unrouted"
+}
+report_design_area
+save_stage 5_2_route.odb

@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------
+# global_route.tcl  Global route, repair on its parasitics, antennas
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] report.tcl]
+require_env {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT
+  HOLD_MARGIN SETUP_MARGIN}
+
+load_stage 4_cts.odb
+set ::clock_tree_built 1
+source $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_ADJUSTMENT)
+
+set report_dir [file join $::env(RESULTS_DIR) reports]
+file mkdir $report_dir
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [file join $report_dir congestion.rpt]
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_timing.rpt]
+
+# ------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------
+# The kit's LEF states no antenna rules, so repair runs only if the check finds any
+if {[check_antennas -report_file [file join $report_dir antenna_grt.rpt]]} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_antennas -report_file [file join $report_dir antenna_grt_repaired.rpt]
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage global_route
+
+write_guides [file join $::env(RESULTS_DIR) route.guide]
+save_stage 5_1_grt.odb
