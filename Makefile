@@ -236,9 +236,9 @@ ci-layout-checks:
 # ------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------
-# The layout is built from synthesis to GDS, the project's own checks run on
-# it, then sign-off judges it in both modes. Every own check runs even when
-# one fails, and the target fails if any own check or sign-off failed.
+# The layout is built from synthesis to GDS, then the project's own checks
+# and sign-off judge it, sign-off in both modes. Every own check runs even
+# when one fails, and the target fails if any own check or sign-off failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
@@ -257,10 +257,13 @@ own-checks: $(RESULTS_DIR)/6_final.gds
 	done
 	@cat $(OWN_DIR)/results
 
+# The own checks run beside sign-off, which takes the longer
 signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/bump_sources.toml
-	-@$(MAKE) --no-print-directory own-checks
-	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \
+	@mkdir -p $(OWN_DIR)
+	@$(MAKE) --no-print-directory own-checks > $(OWN_DIR)/own_checks.log 2>&1 & own=$$!; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \
 	  | tee $(OWN_DIR)/signoff.log || status=1; \
+	wait $$own; cat $(OWN_DIR)/own_checks.log; \
 	failed=$$(grep -c ' fail$$' $(OWN_DIR)/results); \
 	echo "signoff: own checks $$(grep -c ' pass$$' $(OWN_DIR)/results) passed, $$failed failed; $$(tail -n 1 $(OWN_DIR)/signoff.log)"; \
 	test $$status -eq 0 -a $$failed -eq 0

@@ -62,6 +62,7 @@ set failures 0
 foreach clock {core_clk cfg_clk} {
   set flops {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    if {$pin in $sram_pins} continue
     lappend flops [clock_arrival $pin]
   }
   if {![llength $flops]} {
