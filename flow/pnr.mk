@@ -85,8 +85,8 @@ MIN_CLOCK_LAYER   ?= M4
 ROUTING_ADJUSTMENT ?= 0.25
 ROUTE_END_ITERATION ?= 64
 
-# Fill, extraction and stream
-FILL_CELLS        ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Fill, extraction and stream (the filler follows each row's threshold flavour)
+FILL_CELLS        ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES         ?= $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TEMPLATE  ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS          ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -16,9 +16,8 @@ if {![grt::have_routes]} {
 
 set report_dir [file join $::env(RESULTS_DIR) reports]
 file mkdir $report_dir
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -output_drc [file join $report_dir route_drc.rpt] \
   -drc_report_iter_step 10 \
