@@ -272,7 +272,11 @@ if {$sdc_mode eq "func" && [llength $lockup_outputs]} {
     -to [get_clocks $cfg_func_clock]
   # Chain 7 head: no hold relation between core_clk at the pin and cfg_clk
   set_false_path -hold -from [get_ports {scan_in[7]}] -to [get_clocks $cfg_func_clock]
-
+  # Scan link from the register-port segment into the core: cfg_clk and
+  # core_clk are asynchronous in func, and the link carries data only in
+  # shift, where both ends run on core_clk and keep their hold check
+  set_false_path -hold -from [get_clocks $cfg_func_clock] -through $lockup_outputs \
+    -to [get_clocks core_clk]
 }
 if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
   # Chain 7 head under functional clocking, like scan_en above
