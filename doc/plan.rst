@@ -399,9 +399,10 @@ place of plain flops, so that cells and macros fill 52% of the L. A quarter
 notch is possible because the south arm still clears the 92 um that an
 upright 84 um macro needs with its rails.
 
-The table gives the outline of the committed netlist (107,549 logic cells,
-15,891 um2 of cells with scan flops, 11,236 um2 of macros), from the
-floorplan stage of run place-5.
+The table gives the outline of the frozen netlist (section 14: 107,581 logic
+cells, 15,892 um2 of cells with scan flops, 11,236 um2 of macros), from the
+floorplan stage of run full-1. The starting utilization of 52% fixes it, and
+it is the outline that the limits can adopt.
 
 ==================  =====================
 Item                Size
@@ -491,6 +492,7 @@ synth-1     0975d20    modules kept                140,829   147,233   174,127
 synth-3     bbeb761    modules kept                99,622    104,714
 synth-4     7c1c01f    flat, Booth products        80,122    82,389    100,807
 synth-5     fafeb9c    modules kept, first engine            107,549
+synth-6     4f4ae08    modules kept, first engine            107,581
 ==========  =========  ==========================  ========  ========  ========
 
 Every setting is above the specification's 52,000. The plan sizes assumed
@@ -581,9 +583,25 @@ unknown, holds both resets and then checks that no control output is unknown
 and that the first register read returns the ID. It found the pixel
 stream's flags unknown after reset at first, and they now reset low.
 
-13.3 Not yet run
-----------------
+13.3 Layout checks
+------------------
 
-Gate-level simulation, equivalence, the scan shift simulation of the eight
-chains and every layout, timing and deck check of sign-off wait for the
-routed database.
+Run full-1 takes the frozen RTL to GDS and through the whole sign-off. The
+final netlist passes the gate-level runs, the proof against the synthesized
+netlist and against the RTL, and the crossing check. The scan flush
+(``make scan-flush``) shifts a pattern through the eight chains of the final
+netlist and finds each chain at its listed length, chains of an odd length
+inverted. The layout measurements (``make layout-metrics``) and the drop map
+(``make ir-final``) pass on the final database. The open items are listed
+in the README with their figures.
+
+14 RTL Freeze
+=============
+
+The RTL is frozen at commit 4f4ae08, with ``SUBARRAY_LEN`` = 4 and 107,581
+logic cells at synthesis (run synth-6). The first full pass (run full-1) took
+this RTL from synthesis to GDS and through the whole sign-off. Neither its
+routed timing, the coverage figures nor the reviews called for a further RTL
+change. After the freeze an RTL change needs a reason from a report, a review
+or a failing test, and that reason is named in its commit.
+

@@ -15,3 +15,8 @@ place-5,1175052,placement,4,107549,14895,9.8,0,,,,69718,setup at SS after repair
 so-final,fafeb9c,function,4,,,,,,,,,signoff --only lock design bench mutants coverage: all passed; 28/30 and 18/20 mutants; lines 99.5% branches 91.4%
 mut-2,0a0d127,function,4,,,,,,,,,signoff --only mutants with the near-singular loading case: 29/30 and 18/20
 so-final2,4f4ae08,function,4,,,,,,,,,signoff --only lock design bench mutants coverage: all passed; 29/30 and 18/20 mutants; lines 99.5% branches 91.4%
+synth-6,4f4ae08,synthesis,4,107581,14897,,,,,,,frozen RTL; modules kept
+full-1,04ca262,placement,4,107581,14897,37.9,0,,,,69718,frozen RTL; 113251 cells after repair; 28.1% SLVT
+full-1,04ca262,clock tree,4,107581,,-3.0,-25.2,-139.4,,,69718,15054 hold buffers; hold miss is the flow's corner-mixed test clock
+full-1,04ca262,global route,4,107581,,-1.5,-2.0,-147.0,0,,69718,2465 more hold buffers; 20.9% routing usage
+full-1,04ca262,detailed route,4,107581,,72.0,0,-100.0,0,0,69718,6335 s at 12 threads; extracted; both corners in one session
