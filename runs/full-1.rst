@@ -131,10 +131,11 @@ gatesim, equiv, rtl, crossings   pass on the final netlist
 placement, macros, grid, lvs,    pass (antenna: the kit has no rules)
 drc, power, ir
 corners, parasitics, sdc,        pass
-constrained, exceptions, clocks
+constrained, exceptions, clocks,
+goals
 electrical                       open: slew on 113 pins at SS
 slack                            open: see below
-routing                          ROUTING_RESULT
+routing, record                  pass (record: the figures written to runs/signoff.csv)
 ===============================  ==========================================
 
 The power is 81.5 mW on the workload at 875 MHz, and the static drop at

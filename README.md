@@ -21,10 +21,15 @@ the whole `signoff run` in both modes (`make signoff`). Setup is met after
 routing except one scan path, and every routed check passes except the two
 listed in `signoff/pending`: slew on the nets of shared tie cells, and a
 setup miss on the scan input of chain 7 with hold misses of up to 25 ps in
-shift. The verdict is SIGNOFF_VERDICT.
+shift. The verdict line of that run is SIGNOFF FAIL, but only because it
+read the pending list of the placed flow, whose rows named every routed
+check: each passing check then fails under its stale row. Against the list
+as it now stands, the same results leave only `slack` and `electrical`
+open. A rerun with that list (full-1b) had not finished at this commit.
 
 Figures below come from run full-1 (RTL of 4f4ae08, flow of commit 04ca262,
-sign-off constraints of commit SDC_COMMIT) unless the table names another run.
+sign-off constraints of commit 04ca262; `runs/signoff.csv` is written by its
+`--record`) unless the table names another run.
 The own checks ran on the same build: clock report, layout measurements,
 drop map, scan flush of the eight chains and the four-state simulation all
 passed.
@@ -36,11 +41,11 @@ figure, with the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | setup WNS +15.1 ps on functional paths at SS after routing; scan_in[7] into the register port misses its bound by 108.6 ps (open) | full-1, SDC_COMMIT |
-| Hold at SS, TT and FF | met | miss: func 5 scan inputs by up to 5.3 ps at FF; shift 36 to 46 endpoints by up to 25.3 ps (open) | full-1, SDC_COMMIT |
-| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-1, SDC_COMMIT |
-| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-1, SDC_COMMIT |
-| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-1, SDC_COMMIT |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | setup WNS +15.1 ps on functional paths at SS after routing; scan_in[7] into the register port misses its bound by 108.6 ps (open) | full-1, 04ca262 |
+| Hold at SS, TT and FF | met | miss: func 5 scan inputs by up to 5.3 ps at FF; shift 36 to 46 endpoints by up to 25.3 ps (open) | full-1, 04ca262 |
+| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-1, 04ca262 |
+| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-1, 04ca262 |
+| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-1, 04ca262 |
 | Clock tree | built, port registers near the mean | core_clk flops 471 to 585 ps at SS (mean 520), SRAMs 49 ps ahead of the mean | full-1, 04ca262 |
 | Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | full-1, 04ca262 |
 | Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%) | full-1, 04ca262 |
@@ -48,14 +53,14 @@ figure, with the run and commit that made it.
 | Pin edges and layers | by interface, M4 and M5 | all 201 signal pins on their edges and layers | full-1, 04ca262 |
 | SLVT share | at most 35% | 24.4% of 134,023 cells | full-1, 04ca262 |
 | Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | full-1, 04ca262 |
-| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.24% in sign-off at 81.5 mW, fed at the bump plan's points; own estimate 1.76% / 1.65% | full-1, SDC_COMMIT |
-| Routing, DRC, LVS | clean | 0 router violations; `routing` ROUTING_STATUS, `drc` and `lvs` passed | full-1, 04ca262 |
+| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.24% in sign-off at 81.5 mW, fed at the bump plan's points; own estimate 1.76% / 1.65% | full-1, 04ca262 |
+| Routing, DRC, LVS | clean | 0 router violations; `routing`, `drc` and `lvs` passed | full-1, 04ca262 |
 | Cell count | about 52,000 | 107,581 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | synth-6, 4f4ae08 |
 | Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles, `SUBARRAY_LEN` = 4 | so-final2, 4f4ae08 |
 | Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 29 of 30, 18 of 20 | so-final2, 4f4ae08 |
 | Equivalence, gate level | proved, passes | `equiv` and `rtl` passed; `gatesim` 23 runs passed | full-1, 04ca262 |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF_VERDICT, 2 checks open | full-1, SDC_COMMIT |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from stale pending rows; `slack` and `electrical` open, every other check passed | full-1, 04ca262 |
 
 ## Build and test
 
