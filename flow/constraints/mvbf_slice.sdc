@@ -275,8 +275,7 @@ if {$sdc_mode eq "func" && [llength $lockup_outputs]} {
   # Scan link from the register-port segment into the core: cfg_clk and
   # core_clk are asynchronous in func, and the link carries data only in
   # shift, where both ends run on core_clk and keep their hold check
-  set_false_path -hold -from [get_clocks $cfg_func_clock] -through $lockup_outputs \
-    -to [get_clocks core_clk]
+  set_false_path -hold -from [get_cells -of_objects $lockup_outputs] -to [get_clocks core_clk]
 }
 if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
   # Chain 7 head under functional clocking, like scan_en above
