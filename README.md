@@ -25,7 +25,9 @@ shift. The verdict line of that run is SIGNOFF FAIL, but only because it
 read the pending list of the placed flow, whose rows named every routed
 check: each passing check then fails under its stale row. Against the list
 as it now stands, the same results leave only `slack` and `electrical`
-open. A rerun with that list (full-1b) had not finished at this commit.
+open. No full sign-off has run yet with that list and with the func-mode
+hold exception of the lockup latch (commit 779d7eb), which `--early`
+checks on the stitched database.
 
 Figures below come from run full-1 (RTL of 4f4ae08, flow of commit 04ca262,
 sign-off constraints of commit 04ca262; `runs/signoff.csv` is written by its
