@@ -157,7 +157,7 @@ path for its corner-mixed test clock push it past the bound. The worst
 functional path has +15.1 ps at SS (g_bank[7] accumulator). The func hold
 misses at SS and TT are the lockup latch link from the register-port
 segment into the core, a crossing that carries data only in shift. Its hold
-check is now left out in func (commit 2f2e184), which leaves 5 scan inputs
+check is now left out in func (commit 779d7eb), which leaves 5 scan inputs
 that miss by up to 5.3 ps at FF. In shift, 36 to 46 endpoints miss hold by
 up to 25.3 ps, most of them register-port inputs, whose flops run on
 core_clk behind the test clock mux in that mode.
