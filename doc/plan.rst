@@ -447,6 +447,15 @@ and 8 ps hold uncertainty, 5% derates early and late on cells and nets, and
 per stage. Bank read data is registered at the macro, and the transfer from a
 bank to the corner gets its own register stage.
 
+The test inputs and the scan outputs take 40% of the core period from the
+mean ``core_clk`` arrival in both modes. The register port counts from
+``cfg_clk`` in ``func`` and from ``core_clk`` in ``shift``, where its flops
+run on the core clock. The head of chain 7, ``scan_in[7]``, feeds only a
+register-port flop, so in ``func`` its budget counts from ``cfg_clk`` like the
+register port's. Counted from ``core_clk`` as a crossing, its bound took in
+the reference flop's clock arrival and left less delay than hold in
+``shift`` needs on the same wire (run full-1).
+
 11 Accuracy
 ===========
 

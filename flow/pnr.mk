@@ -88,6 +88,13 @@ ROUTE_END_ITERATION ?= 64
 # Fill, extraction and stream (the filler follows each row's threshold flavour)
 FILL_CELLS        ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 RCX_RULES         ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO on the routed database (ps). The flow padded the head of chain 7,
+# whose first flop is a register-port flop, for a test clock whose latency
+# mixed the corners.
+ECO_HOLD_MARGIN   ?= 10
+ECO_UNPAD_PORTS   ?= scan_in[7]
+ECO_SETUP_PASSES  ?= 0
 KLAYOUT_TEMPLATE  ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS          ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_EMPTY_CELLS   ?= fakeram.*
@@ -109,6 +116,7 @@ export SCAN_CHAINS LOCKUP_CELL BUMP_PITCH BUMP_PAD BUMP_EDGE_MAX SRAM_POWER_MW
 export IR_ACTIVITY IR_DROP_MAX_PCT CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER
 export CTS_DELAY_DERATE SRAM_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_END_ITERATION FILL_CELLS RCX_RULES
+export ECO_HOLD_MARGIN ECO_UNPAD_PORTS ECO_SETUP_PASSES
 
 # ------------------------------------------------------------------
 # Stage rules
@@ -131,7 +139,7 @@ define pnr_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s"; echo $$key > $@.key
 endef
 
-.PHONY: floorplan pdn place cts global-route route final gds clock-report ci-place \
+.PHONY: floorplan pdn place cts global-route route eco final gds clock-report ci-place \
   ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
 $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) FORCE
@@ -174,7 +182,35 @@ $(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) FORCE
 $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb FORCE
 	$(call pnr_stage,detailed_route,$<,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_END_ITERATION))
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_2_route.odb $(SDC_FILE) FORCE
+# ECO on the routed database, one sign-off mode a pass: shift first (ties,
+# the flow's padding of the ports in ECO_UNPAD_PORTS, hold), then func
+# (slew, hold), whose hold repair guards the functional setup.
+# $(call eco_pass,MODE,INPUT,OUTPUT)
+define eco_pass
+	@mkdir -p $(LOG_DIR)
+	@key=$$($(call hash_files,$(RESULTS_DIR)/$(2) $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/eco.tcl \
+	  $(PNR_SCRIPTS)/eco_extract.tcl \
+	  $(PNR_SCRIPTS)/report.tcl $(PNR_COMMON),$(1) $(ECO_HOLD_MARGIN) $(ECO_UNPAD_PORTS) \
+	  $(ECO_SETUP_PASSES) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(ROUTE_END_ITERATION))); \
+	if $(call up_to_date,$@,$$key); then echo "eco $(1): up to date ($$key)"; exit 0; fi; \
+	rm -f $@.key; echo "eco $(1): running (log $(LOG_DIR)/eco_$(1).log)"; start=$$(date +%s); \
+	ECO_INPUT=$(2) ECO_SPEF=$(RESULTS_DIR)/eco_$(1).spef \
+	$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/eco_extract.tcl \
+	  > $(LOG_DIR)/eco_$(1)_extract.log 2>&1 || { tail -n 30 $(LOG_DIR)/eco_$(1)_extract.log; exit 1; }; \
+	ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(RESULTS_DIR)/eco_$(1).spef \
+	$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/eco.tcl \
+	  > $(LOG_DIR)/eco_$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/eco_$(1).log; exit 1; }; \
+	echo "eco $(1): $$(( $$(date +%s) - start )) s"; echo $$key > $@.key
+endef
+
+$(RESULTS_DIR)/5_3_eco_shift.odb: $(RESULTS_DIR)/5_2_route.odb $(SDC_FILE) FORCE
+	$(call eco_pass,shift,5_2_route.odb,5_3_eco_shift.odb)
+
+$(RESULTS_DIR)/5_4_eco_func.odb: $(RESULTS_DIR)/5_3_eco_shift.odb $(SDC_FILE) FORCE
+	$(call eco_pass,func,5_3_eco_shift.odb,5_4_eco_func.odb)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_eco_func.odb $(SDC_FILE) FORCE
 	$(call pnr_stage,final,$< $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/report.tcl,$(FILL_CELLS))
 
 # The stream's technology file names the LEFs relative to the DEF's
@@ -201,6 +237,7 @@ place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 global-route: $(RESULTS_DIR)/5_1_grt.odb
 route: $(RESULTS_DIR)/5_2_route.odb
+eco: $(RESULTS_DIR)/5_4_eco_func.odb
 final: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 

@@ -179,6 +179,20 @@ set_output_delay {*}$core_reference -min 0.0       $pixel_outputs
 
 # Scan and test control
 set test_inputs  [get_ports {scan_en test_mode scan_in[*]}]
+# In func the head of the stitched chain 7 counts from cfg_clk instead
+# (section on scan chain 7 below)
+set chain7_head [get_ports {scan_in[7]}]
+set chain7_on_cfg [expr {$sdc_mode eq "func" && \
+  [llength [get_cells -quiet -hierarchical -filter "ref_name == DLLx1_ASAP7_75t_L"]]}]
+if {$chain7_on_cfg} {
+  set kept {}
+  foreach port $test_inputs {
+    if {[get_full_name $port] ne [get_full_name $chain7_head]} {
+      lappend kept $port
+    }
+  }
+  set test_inputs $kept
+}
 set test_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$core_reference -max $test_ps $test_inputs
 set_input_delay  {*}$core_reference -min 0.0      $test_inputs
@@ -267,11 +281,15 @@ if {$sdc_mode eq "flow"} {
 set lockup_outputs [get_pins -quiet -of_objects \
   [get_cells -quiet -hierarchical -filter "ref_name == DLLx1_ASAP7_75t_L"] -filter "direction == output"]
 if {$sdc_mode eq "func" && [llength $lockup_outputs]} {
-  # Chain 7 head: scan_in[7] counts from core_clk but feeds a register-port flop
-  set_max_delay $crossing_ps -ignore_clock_latency -from [get_ports {scan_in[7]}] \
-    -to [get_clocks $cfg_func_clock]
-  # Chain 7 head: no hold relation between core_clk at the pin and cfg_clk
-  set_false_path -hold -from [get_ports {scan_in[7]}] -to [get_clocks $cfg_func_clock]
+  # Chain 7 head: scan_in[7] feeds only the chain's first flop, a
+  # register-port flop, which runs on cfg_clk in func. Its budget there
+  # counts from cfg_clk like the register port's (40% of the period, as
+  # for the other test inputs), so the pin is no crossing in func. Counted
+  # from core_clk, its crossing bound also took in the reference flop's
+  # clock arrival and left less than the delay that shift hold needs on
+  # the same wire.
+  set_input_delay {*}$register_reference -max [expr {0.4 * $cfg_period}] $chain7_head
+  set_input_delay {*}$register_reference -min 0.0 $chain7_head
   # Scan link from the register-port segment into the core: cfg_clk and
   # core_clk are asynchronous in func, and the link carries data only in
   # shift, where both ends run on core_clk and keep their hold check

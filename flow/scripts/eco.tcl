@@ -1,0 +1,278 @@
+# ------------------------------------------------------------------
+# eco.tcl  Timing and electrical ECO on the routed database, one
+#          sign-off mode a pass
+# ------------------------------------------------------------------
+# A pass reads the routed database with the parasitics that
+# eco_extract.tcl extracted from it, and times it under one of the
+# sign-off modes (ECO_MODE func or shift) at the slow and the fast corner,
+# which that mode's SDC clocks without generated clocks. It then repairs
+# what the routed views still miss and routes only what changed:
+#
+#   shift  tie cells shared by many loads are split, one tie a load; the
+#          hold buffers that the flow put on the head of each port in
+#          ECO_UNPAD_PORTS are taken out (the flow timed them against a
+#          generated test clock whose latency mixed the corners); hold is
+#          then repaired in shift.
+#   func   slew and capacitance, then hold, repaired in func; setup repair
+#          is bounded to ECO_SETUP_PASSES rounds.
+#
+# Cells that were placed stay locked while the new ones are legalized.
+# Every net whose pins, cells or cell masters changed loses its wires and
+# is routed again: global route incrementally, and detailed route, which
+# keeps the wires of the other nets in its first iterations and routes
+# only the nets without wires. A pass that changes nothing writes the
+# database unchanged.
+
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] report.tcl]
+require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
+
+set eco_mode $::env(ECO_MODE)
+if {$eco_mode ni {func shift}} {
+  error "eco: unknown mode '$eco_mode'"
+}
+set report_dir [file join $::env(RESULTS_DIR) reports]
+file mkdir $report_dir
+
+# ------------------------------------------------------------------
+# Views: the mode's constraints over extracted parasitics
+# ------------------------------------------------------------------
+# The parasitics come from eco_extract.tcl in a session of its own, since
+# extraction drops the router's patches from the wires it reads.
+read_platform_libs
+read_db [require_file [file join $::env(RESULTS_DIR) $::env(ECO_INPUT)]]
+source [require_file $::env(SET_RC_TCL)]
+read_spef -corner slow [require_file $::env(ECO_SPEF)]
+read_spef -corner fast $::env(ECO_SPEF)
+
+set ::MVBF_MODE $eco_mode
+set ::clock_tree_built 1
+read_sdc [require_file $::env(SDC_FILE)]
+set_propagated_clock [all_clocks]
+apply_dont_use
+
+puts "eco $eco_mode: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# ------------------------------------------------------------------
+# Snapshot of the placed cells and their connections
+# ------------------------------------------------------------------
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]:[$inst getLocation]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port:[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+array set before_net {}
+foreach net [signal_nets] {
+  set before_net([$net getName]) [net_signature $net]
+}
+array set before_inst {}
+foreach inst [[block] getInsts] {
+  set before_inst([$inst getName]) [$inst getPlacementStatus]
+}
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------
+proc buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [regexp {^(BUF|HB)} $master]
+}
+
+# Hold buffers that the flow put between a port and its first cell
+proc flow_hold_buffers {port_name} {
+  set bterm [[block] findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port_name"
+  }
+  set names {}
+  set net [$bterm getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![buffer_cell $inst]} {
+      break
+    }
+    if {[string match hold* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+    set next {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return $names
+}
+
+# Take a buffer out: its loads move to its input net. remove_buffers
+# stops in the global router's incremental mode (GRT-0703) on such chains.
+proc bypass_buffer {name} {
+  set inst [[block] findInst $name]
+  if {$inst eq "NULL" || ![buffer_cell $inst]} {
+    error "eco: $name is not a buffer"
+  }
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} {
+    error "eco: buffer $name is not connected"
+  }
+  if {[llength [$output getBTerms]]} {
+    error "eco: buffer $name drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+if {$eco_mode eq "shift"} {
+  # One tie cell a load
+  foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set port [lindex [get_lib_pins */$tie] 0]
+    if {$port eq ""} {
+      error "eco: no tie cell port $tie"
+    }
+    repair_tie_fanout -separation 2 $port
+  }
+
+  # Flow hold buffers on the heads that the corner-mixed test clock padded
+  if {[info exists ::env(ECO_UNPAD_PORTS)]} {
+    foreach port_name $::env(ECO_UNPAD_PORTS) {
+      set names [flow_hold_buffers $port_name]
+      puts "eco: [llength $names] flow hold buffers behind $port_name: $names"
+      foreach name $names {
+        bypass_buffer $name
+      }
+    }
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+} else {
+  repair_design
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {[info exists ::env(ECO_SETUP_PASSES)] && $::env(ECO_SETUP_PASSES) > 0} {
+    repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES)
+  }
+}
+
+# ------------------------------------------------------------------
+# Legalize the new cells around the locked old ones
+# ------------------------------------------------------------------
+set new_insts 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[info exists before_inst($name)]} {
+    if {$before_inst($name) ni {LOCKED FIRM COVER}} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    incr new_insts
+  }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[info exists before_inst($name)]} {
+    $inst setPlacementStatus $before_inst($name)
+  }
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------
+# Route what changed
+# ------------------------------------------------------------------
+set changed {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![info exists before_net($name)] || $before_net($name) ne [net_signature $net]} {
+    lappend changed $net
+  }
+}
+set removed 0
+foreach name [array names before_inst] {
+  if {[[block] findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco $eco_mode: $new_insts cells added, $removed removed, [llength $changed] nets changed"
+
+if {[llength $changed]} {
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_$eco_mode.rpt]
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set route_args [list \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc [file join $report_dir route_drc_eco_$eco_mode.rpt] \
+    -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file [file join $report_dir antenna_eco_$eco_mode.rpt]
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+
+} else {
+  global_route -end_incremental
+}
+
+report_design_area
+save_stage $::env(ECO_OUTPUT)

@@ -72,7 +72,7 @@ figure, with the run and commit that made it.
 | `make synth` | ORFS synthesis on the seven-layer platform variant into `build/mvbf_slice/synth.v` |
 | `make count` / `make count-lengths` | cell counts as sign-off counts them, at the committed and trial subarray lengths |
 | `make place` | floorplan, power grid, taps, scan flop swap, global placement, scan stitching, detailed placement and repair |
-| `make cts`, `make global-route`, `make route`, `make gds` | clock tree and repair, global route, detailed route, fill and GDS |
+| `make cts`, `make global-route`, `make route`, `make eco`, `make gds` | clock tree and repair, global route, detailed route, the ECO passes on the routed database (shift, then func: tie cells, hold, slew, with incremental routing), fill and GDS |
 | `make signoff` | everything from synthesis to GDS, the own checks and `signoff run` in both modes |
 | `make clock-report` | insertion and spread of core_clk at the flops and the SRAM clock pins, one corner a session |
 | `make layout-metrics`, `make layout-checks` | utilization over the L, SLVT share and strap shares on the final database, and the same with a planted fault each |
