@@ -20,3 +20,6 @@ full-1,04ca262,placement,4,107581,14897,37.9,0,,,,69718,frozen RTL; 113251 cells
 full-1,04ca262,clock tree,4,107581,,-3.0,-25.2,-139.4,,,69718,15054 hold buffers; hold miss is the flow's corner-mixed test clock
 full-1,04ca262,global route,4,107581,,-1.5,-2.0,-147.0,0,,69718,2465 more hold buffers; 20.9% routing usage
 full-1,04ca262,detailed route,4,107581,,72.0,0,-100.0,0,0,69718,6335 s at 12 threads; extracted; both corners in one session
+eco-1,7403a8b,eco shift,4,107581,,,,10.2,,0,69718,flow view in shift: 354 tie cells for 19; 7 flow hold buffers off scan_in[7]; 151 hold buffers; 653 nets rerouted to 0 violations in 3084 s
+eco-1,7403a8b,eco func,4,107581,,7.8,0,10.0,,0,69718,flow view in func: 1 slew buffer; 285 hold buffers; 570 nets rerouted to 0 violations in 2697 s
+eco-1,7403a8b,sign-off,4,107581,,15.1,0,8.0,,0,69718,all timing met in both modes; electrical open (353 ps slew at 46 scan-enable pins); verdict FAIL from a stale slack row

@@ -14,27 +14,27 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 4f4ae08 with
-`SUBARRAY_LEN` = 4 and 107,581 logic cells (doc/plan.rst section 14). Run
-full-1 took it from synthesis to GDS with no routing violation and through
-the whole `signoff run` in both modes (`make signoff`). Setup is met after
-routing except one scan path, and every routed check passes except the two
-listed in `signoff/pending`: slew on the nets of shared tie cells, and a
-setup miss on the scan input of chain 7 with hold misses of up to 25 ps in
-shift. The verdict line of that run is SIGNOFF FAIL, but only because it
-read the pending list of the placed flow, whose rows named every routed
-check: each passing check then fails under its stale row. Against the list
-as it now stands, the same results leave only `slack` and `electrical`
-open. No full sign-off has run yet with that list and with the func-mode
-hold exception of the lockup latch (commit 779d7eb), which `--early`
-checks on the stitched database.
+The design is not signed off: one check, `electrical`, is open. The RTL is
+frozen at commit 4f4ae08 with `SUBARRAY_LEN` = 4 and 107,581 logic cells
+(doc/plan.rst section 14). Run full-1 took it from synthesis to GDS, and run
+eco-1 took that routed database through the two scripted ECO passes
+(`make eco`: shift, then func) and the whole `signoff run` in both modes
+(`make signoff`, flow and constraints of commit 7403a8b). Setup and hold
+are met in both modes at SS, TT and FF (worst +15.1 ps setup, +8.0 ps hold),
+and every routed check passes except `electrical`: slew of up to 353 ps
+(limit 320 ps) at 46 scan-enable pins of one net, listed in
+`signoff/pending`. The verdict line of the full run is SIGNOFF FAIL only
+because its pending list still held a `slack` row under which nothing
+failed; with the row removed, `signoff run --only slack,electrical` on the
+same build gives `slack` PASS (36 of 36) and `electrical` OPEN. No full
+run has been made with the corrected list.
 
-Figures below come from run full-1 (RTL of 4f4ae08, flow of commit 04ca262,
-sign-off constraints of commit 04ca262; `runs/signoff.csv` is written by its
-`--record`) unless the table names another run.
-The own checks ran on the same build: clock report, layout measurements,
-drop map, scan flush of the eight chains and the four-state simulation all
-passed.
+Figures below come from run eco-1 (RTL of 4f4ae08, placement and routing of
+run full-1 with the flow of commit 04ca262, ECO passes, constraints and
+final stages of commit 7403a8b; `runs/signoff.csv` is written by its
+`--record`) unless the table names another run. The own checks ran on the
+same build: clock report, layout measurements, drop map, scan flush of the
+eight chains and the four-state simulation all passed.
 
 ## Targets
 
@@ -43,26 +43,27 @@ figure, with the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | setup WNS +15.1 ps on functional paths at SS after routing; scan_in[7] into the register port misses its bound by 108.6 ps (open) | full-1, 04ca262 |
-| Hold at SS, TT and FF | met | miss: func 5 scan inputs by up to 5.3 ps at FF; shift 36 to 46 endpoints by up to 25.3 ps (open) | full-1, 04ca262 |
-| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-1, 04ca262 |
-| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-1, 04ca262 |
-| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-1, 04ca262 |
-| Clock tree | built, port registers near the mean | core_clk flops 471 to 585 ps at SS (mean 520), SRAMs 49 ps ahead of the mean | full-1, 04ca262 |
-| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | full-1, 04ca262 |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +15.1 ps at SS in func (`g_bank[7]` accumulator), +538 ps in shift | eco-1, 7403a8b |
+| Hold at SS, TT and FF | met | met: worst +8.0 / +9.1 / +8.1 ps at SS / TT / FF, both modes | eco-1, 7403a8b |
+| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | eco-1, 7403a8b |
+| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | eco-1, 7403a8b |
+| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | eco-1, 7403a8b |
+| Clock tree | built, port registers near the mean | core_clk flops 471 to 585 ps at SS (mean 521), SRAMs 28 to 78 ps ahead of the mean | eco-1, 7403a8b |
+| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | eco-1, 7403a8b |
 | Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%) | full-1, 04ca262 |
-| Starting utilization | 52% | 51.9% over the L (55.2% after the tree and hold repair) | full-1, 04ca262 |
+| Starting utilization | 52% | 51.9% over the L (55.3% after the tree, hold repair and ECO) | eco-1, 7403a8b |
 | Pin edges and layers | by interface, M4 and M5 | all 201 signal pins on their edges and layers | full-1, 04ca262 |
-| SLVT share | at most 35% | 24.4% of 134,023 cells | full-1, 04ca262 |
-| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | full-1, 04ca262 |
-| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.24% in sign-off at 81.5 mW, fed at the bump plan's points; own estimate 1.76% / 1.65% | full-1, 04ca262 |
-| Routing, DRC, LVS | clean | 0 router violations; `routing`, `drc` and `lvs` passed | full-1, 04ca262 |
+| SLVT share | at most 35% | 24.3% of 134,788 logic cells | eco-1, 7403a8b |
+| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | eco-1, 7403a8b |
+| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.24% in sign-off at 81.5 mW, fed at the bump plan's points; own estimate 1.76% / 1.65% | eco-1, 7403a8b |
+| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing`, `drc` and `lvs` passed | eco-1, 7403a8b |
 | Cell count | about 52,000 | 107,581 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | synth-6, 4f4ae08 |
 | Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles, `SUBARRAY_LEN` = 4 | so-final2, 4f4ae08 |
 | Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 29 of 30, 18 of 20 | so-final2, 4f4ae08 |
-| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed; `gatesim` 23 runs passed | full-1, 04ca262 |
+| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed; `gatesim` 22 of 22 passed | eco-1, 7403a8b |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from stale pending rows; `slack` and `electrical` open, every other check passed | full-1, 04ca262 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | slew up to 353 ps against 320 ps at 46 scan-enable pins of one net (open); capacitance passes | eco-1, 7403a8b |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from a stale `slack` row; `electrical` open, every other check that applies passed (`--only slack,electrical` with the corrected list: slack PASS, electrical OPEN) | eco-1, 7403a8b |
 
 ## Build and test
 
