@@ -13,8 +13,10 @@
 #          ECO_UNPAD_PORTS are taken out (the flow timed them against a
 #          generated test clock whose latency mixed the corners); hold is
 #          then repaired in shift.
-#   func   slew and capacitance, then hold, repaired in func; setup repair
-#          is bounded to ECO_SETUP_PASSES rounds.
+#   func   slew and capacitance (repair_design, then the nets that the
+#          extracted wires put over a limit, with ECO_SLEW_MARGIN percent),
+#          then hold, repaired in func; setup repair is bounded to
+#          ECO_SETUP_PASSES rounds.
 #
 # Cells that were placed stay locked while the new ones are legalized.
 # Every net whose pins, cells or cell masters changed loses its wires and
@@ -25,7 +27,7 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
-require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN
+require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN ECO_SLEW_MARGIN
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
 
 set eco_mode $::env(ECO_MODE)
@@ -34,6 +36,7 @@ if {$eco_mode ni {func shift}} {
 }
 set report_dir [file join $::env(RESULTS_DIR) reports]
 file mkdir $report_dir
+set ::report_dir $report_dir
 
 # ------------------------------------------------------------------
 # Views: the mode's constraints over extracted parasitics
@@ -88,8 +91,10 @@ foreach net [signal_nets] {
   set before_net([$net getName]) [net_signature $net]
 }
 array set before_inst {}
+array set before_master {}
 foreach inst [[block] getInsts] {
   set before_inst([$inst getName]) [$inst getPlacementStatus]
+  set before_master([$inst getName]) [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -173,6 +178,66 @@ proc bypass_buffer {name} {
   odb::dbNet_destroy $output
 }
 
+# Nets whose slew, capacitance or fanout the extracted parasitics put
+# over a limit
+proc electrical_violator_nets {} {
+  set rpt [file join $::report_dir electrical_eco.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    -digits 3 > $rpt
+  set fh [open $rpt]
+  set nets {}
+  array set seen {}
+  while {[gets $fh line] >= 0} {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "eco: no pin or port $name in $rpt"
+    }
+    set net [get_nets -of_objects $pin]
+    set net_name [get_full_name $net]
+    if {![info exists seen($net_name)]} {
+      set seen($net_name) 1
+      lappend nets $net
+    }
+  }
+  close $fh
+  return $nets
+}
+
+# repair_design judges every net by its own estimate of the wires, with
+# no wire at all for nets that come from the extracted file (EST-0027),
+# and so misses nets that only the routed wires put over a limit (run
+# eco-1: a scan-enable net of 73 loads at 353 ps against 320). The nets
+# that the extracted view puts over a limit are repaired one by one, on
+# placement estimates, with a margin that covers how far those estimates
+# fall below the extracted wires (277 against 353 ps on that net). The
+# other nets keep their extracted parasitics, which are read again after
+# the estimate; nets that later repairs change get placement estimates.
+proc repair_routed_electrical {margin} {
+  set nets [electrical_violator_nets]
+  puts "eco: [llength $nets] nets over an electrical limit on extracted wires:\
+    [lmap net $nets {get_full_name $net}]"
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+  if {![llength $nets]} {
+    return
+  }
+  set max_wire_length [rsz::check_max_wire_length 0 false]
+  foreach net $nets {
+    rsz::repair_net_cmd $net $max_wire_length $margin $margin
+  }
+  set left [electrical_violator_nets]
+  if {[llength $left]} {
+    error "eco: nets still over an electrical limit: [lmap net $left {get_full_name $net}]"
+  }
+}
+
 if {$eco_mode eq "shift"} {
   # One tie cell a load
   foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
@@ -196,6 +261,7 @@ if {$eco_mode eq "shift"} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
   repair_design
+  repair_routed_electrical $::env(ECO_SLEW_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   if {[info exists ::env(ECO_SETUP_PASSES)] && $::env(ECO_SETUP_PASSES) > 0} {
     repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES)
@@ -205,15 +271,18 @@ if {$eco_mode eq "shift"} {
 # ------------------------------------------------------------------
 # Legalize the new cells around the locked old ones
 # ------------------------------------------------------------------
+# A resized cell is legalized with the new ones, since its new master may
+# not fit where the old one stood.
 set new_insts 0
+set resized_insts 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[info exists before_inst($name)]} {
-    if {$before_inst($name) ni {LOCKED FIRM COVER}} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  if {![info exists before_inst($name)]} {
     incr new_insts
+  } elseif {$before_master($name) ne [[$inst getMaster] getName]} {
+    incr resized_insts
+  } elseif {$before_inst($name) ni {LOCKED FIRM COVER}} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -241,7 +310,8 @@ foreach name [array names before_inst] {
     incr removed
   }
 }
-puts "eco $eco_mode: $new_insts cells added, $removed removed, [llength $changed] nets changed"
+puts "eco $eco_mode: $new_insts cells added, $resized_insts resized, $removed removed,\
+  [llength $changed] nets changed"
 
 if {[llength $changed]} {
   foreach net $changed {
