@@ -595,9 +595,12 @@ stream's flags unknown after reset at first, and they now reset low.
 13.3 Layout checks
 ------------------
 
-Run full-1 takes the frozen RTL to GDS and through the whole sign-off, and
-run eco-1 repeats the sign-off after the two ECO passes on its routed
-database (``make eco``). In both, the final netlist passes the gate-level runs, the proof against the synthesized
+Run full-1 takes the frozen RTL to GDS and through the whole sign-off, run
+eco-1 repeats the sign-off after the two ECO passes on its routed database
+(``make eco``), and run eco-2 after the func pass again, which now also
+repairs the nets that the extracted wires put over an electrical limit.
+Run eco-2 ends in SIGNOFF PASS with an empty pending list. In each, the
+final netlist passes the gate-level runs, the proof against the synthesized
 netlist and against the RTL, and the crossing check. The scan flush
 (``make scan-flush``) shifts a pattern through the eight chains of the final
 netlist and finds each chain at its listed length, chains of an odd length

@@ -23,3 +23,5 @@ full-1,04ca262,detailed route,4,107581,,72.0,0,-100.0,0,0,69718,6335 s at 12 thr
 eco-1,7403a8b,eco shift,4,107581,,,,10.2,,0,69718,flow view in shift: 354 tie cells for 19; 7 flow hold buffers off scan_in[7]; 151 hold buffers; 653 nets rerouted to 0 violations in 3084 s
 eco-1,7403a8b,eco func,4,107581,,7.8,0,10.0,,0,69718,flow view in func: 1 slew buffer; 285 hold buffers; 570 nets rerouted to 0 violations in 2697 s
 eco-1,7403a8b,sign-off,4,107581,,15.1,0,8.0,,0,69718,all timing met in both modes; electrical open (353 ps slew at 46 scan-enable pins); verdict FAIL from a stale slack row
+eco-2,054e2ef,eco func,4,107581,,7.8,0,10.0,,0,69718,func pass again on eco-1's shift pass: 1 slew buffer; net18173 repaired on extracted wires (driver resized; 2 buffers); 275 hold buffers; 556 nets rerouted to 0 violations in 2786 s
+eco-2,054e2ef,sign-off,4,107581,17678,15.1,0,8.0,,0,69718,SIGNOFF PASS (28 checks); worst slew 309.4 ps of 320; 134780 logic cells in the layout

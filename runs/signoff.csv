@@ -11,11 +11,11 @@ mvbf_slice,cycles_per_pixel_per_element,9.9995
 mvbf_slice,die_area_um2,69718.3
 mvbf_slice,excepted_endpoints,1613
 mvbf_slice,exceptions,13
-mvbf_slice,hold_slack_ns,0.008004
+mvbf_slice,hold_slack_ns,0.008009
 mvbf_slice,max_delays_ns,1.14286
 mvbf_slice,period_ns,1.14286
-mvbf_slice,power_mw,81.5004
+mvbf_slice,power_mw,81.4998
 mvbf_slice,setup_slack_ns,0.015099
 mvbf_slice,synth_cells,117063
 mvbf_slice,timed_endpoints,57200
-mvbf_slice,wire_length_um,757634
+mvbf_slice,wire_length_um,757640

@@ -14,27 +14,50 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-The design is not signed off: one check, `electrical`, is open. The RTL is
-frozen at commit 4f4ae08 with `SUBARRAY_LEN` = 4 and 107,581 logic cells
-(doc/plan.rst section 14). Run full-1 took it from synthesis to GDS, and run
-eco-1 took that routed database through the two scripted ECO passes
-(`make eco`: shift, then func) and the whole `signoff run` in both modes
-(`make signoff`, flow and constraints of commit 7403a8b). Setup and hold
-are met in both modes at SS, TT and FF (worst +15.1 ps setup, +8.0 ps hold),
-and every routed check passes except `electrical`: slew of up to 353 ps
-(limit 320 ps) at 46 scan-enable pins of one net, listed in
-`signoff/pending`. The verdict line of the full run is SIGNOFF FAIL only
-because its pending list still held a `slack` row under which nothing
-failed; with the row removed, `signoff run --only slack,electrical` on the
-same build gives `slack` PASS (36 of 36) and `electrical` OPEN. No full
-run has been made with the corrected list.
+The design is signed off: `make signoff` ends in
 
-Figures below come from run eco-1 (RTL of 4f4ae08, placement and routing of
-run full-1 with the flow of commit 04ca262, ECO passes, constraints and
-final stages of commit 7403a8b; `runs/signoff.csv` is written by its
-`--record`) unless the table names another run. The own checks ran on the
-same build: clock report, layout measurements, drop map, scan flush of the
-eight chains and the four-state simulation all passed.
+    SIGNOFF PASS mvbf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and the five own checks pass (run eco-2, flow, constraints and records of
+commit 054e2ef; `runs/signoff.csv` is written by its `--record`;
+`signoff/pending` is empty). The RTL is frozen at commit 4f4ae08 with
+`SUBARRAY_LEN` = 4 and 107,581 logic cells (doc/plan.rst section 14). Run
+full-1 took it from synthesis to the routed database (flow of commit
+04ca262); run eco-1 added the scripted ECO passes on that database
+(`make eco`: shift, then func); run eco-2 repeated the func pass with the
+repair of nets that the extracted wires put over an electrical limit, then
+fill, GDS and the whole `signoff run` in both modes. Setup and hold are met
+in both modes at SS, TT and FF (worst +15.1 ps setup, +8.0 ps hold).
+
+Open and known weak, each with its figure:
+
+- Cell count: 107,581 logic cells at synthesis against the specification's
+  about 52,000. `size` passes against the limit's 104,000, read as the
+  planned size (doc/plan.rst section 12).
+- Margins are thin: setup +15.1 ps at SS, hold +8.0 ps, worst slew 309.4 ps
+  against 320 ps.
+- `rtl` passes, but 4 of its 42,237 compare points rest on 20,000 random
+  cycles, not on a proof.
+- `drc` runs the deck on 143 of the die's 714 windows, as sign-off draws
+  them; the `antenna` check does not apply, since the kit has no antenna
+  rules.
+- SRAM power and drop rest on the SRAM's stated power (typical view only);
+  activity comes from a run without cell delays, so glitch power is left
+  out.
+- Three mutant survivors in the draw, below the bars (doc/plan.rst
+  section 13.2).
+- The flow's own view before the ECO misses hold in shift at the register
+  port (a generated test clock whose latency mixes the corners) and shares
+  tie cells among up to 128 loads; the ECO passes repair both on the routed
+  database. The core_clk tree spreads 114 ps at SS, which costs about
+  17,500 hold buffers.
+
+The ECO stages run outside CI, which stops after scan stitching
+(`make ci`, below); the routed figures come from the runs named here.
+
+Figures below come from run eco-2 unless the table names another run. The
+own checks ran on the same build: clock report, layout measurements, drop
+map, scan flush of the eight chains and the four-state simulation.
 
 ## Targets
 
@@ -43,27 +66,27 @@ figure, with the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +15.1 ps at SS in func (`g_bank[7]` accumulator), +538 ps in shift | eco-1, 7403a8b |
-| Hold at SS, TT and FF | met | met: worst +8.0 / +9.1 / +8.1 ps at SS / TT / FF, both modes | eco-1, 7403a8b |
-| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | eco-1, 7403a8b |
-| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | eco-1, 7403a8b |
-| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | eco-1, 7403a8b |
-| Clock tree | built, port registers near the mean | core_clk flops 471 to 585 ps at SS (mean 521), SRAMs 28 to 78 ps ahead of the mean | eco-1, 7403a8b |
-| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | eco-1, 7403a8b |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +15.1 ps at SS in func (`g_bank[7]` accumulator), +538 ps in shift | eco-2, 054e2ef |
+| Hold at SS, TT and FF | met | met: worst +8.0 / +9.2 / +8.1 ps at SS / TT / FF, both modes | eco-2, 054e2ef |
+| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | eco-2, 054e2ef |
+| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | eco-2, 054e2ef |
+| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | eco-2, 054e2ef |
+| Clock tree | built, port registers near the mean | core_clk flops 471 to 585 ps at SS (mean 521), SRAMs 28 to 78 ps ahead of the mean | eco-2, 054e2ef |
+| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | eco-2, 054e2ef |
 | Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%) | full-1, 04ca262 |
-| Starting utilization | 52% | 51.9% over the L (55.3% after the tree, hold repair and ECO) | eco-1, 7403a8b |
+| Starting utilization | 52% | 51.9% over the L (55.3% after the tree, hold repair and ECO) | eco-2, 054e2ef |
 | Pin edges and layers | by interface, M4 and M5 | all 201 signal pins on their edges and layers | full-1, 04ca262 |
-| SLVT share | at most 35% | 24.3% of 134,788 logic cells | eco-1, 7403a8b |
-| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | eco-1, 7403a8b |
-| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.24% in sign-off at 81.5 mW, fed at the bump plan's points; own estimate 1.76% / 1.65% | eco-1, 7403a8b |
-| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing`, `drc` and `lvs` passed | eco-1, 7403a8b |
+| SLVT share | at most 35% | 24.3% of 134,780 logic cells | eco-2, 054e2ef |
+| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | eco-2, 054e2ef |
+| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.24% in sign-off at 81.5 mW, fed at the bump plan's points; own estimate 1.76% / 1.65% | eco-2, 054e2ef |
+| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens, 0 shorts, 0 violations), `drc` (143 of 714 windows) and `lvs` passed | eco-2, 054e2ef |
 | Cell count | about 52,000 | 107,581 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | synth-6, 4f4ae08 |
 | Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles, `SUBARRAY_LEN` = 4 | so-final2, 4f4ae08 |
 | Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 29 of 30, 18 of 20 | so-final2, 4f4ae08 |
-| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed; `gatesim` 22 of 22 passed | eco-1, 7403a8b |
+| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | eco-2, 054e2ef |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | slew up to 353 ps against 320 ps at 46 scan-enable pins of one net (open); capacitance passes | eco-1, 7403a8b |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL from a stale `slack` row; `electrical` open, every other check that applies passed (`--only slack,electrical` with the corrected list: slack PASS, electrical OPEN) | eco-1, 7403a8b |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 309.4 ps (limit 320), worst load 20.97 of 23.04 fF; neither Liberty nor the SDC limits fanout | eco-2, 054e2ef |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, pending list empty | eco-2, 054e2ef |
 
 ## Build and test
 
