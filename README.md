@@ -28,6 +28,10 @@ full-1 took it from synthesis to the routed database (flow of commit
 repair of nets that the extracted wires put over an electrical limit, then
 fill, GDS and the whole `signoff run` in both modes. Setup and hold are met
 in both modes at SS, TT and FF (worst +15.1 ps setup, +8.0 ps hold).
+The stages up to the shift ECO pass were not run again for eco-2: their
+content keys matched those of runs full-1 and eco-1 (same thread count), so
+no single uninterrupted run from synthesis through the ECO stages has been
+made.
 
 Open and known weak, each with its figure:
 
