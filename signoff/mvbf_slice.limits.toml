@@ -69,3 +69,8 @@ load_ff    = 5.0
 figure = "cycles_per_pixel_per_element"
 value  = "bench_cycles_per_pixel / bench_subarray_length"
 max    = 10.0
+
+# outline at RTL freeze: L in a 334.0 x 208.7 um box, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 69720
