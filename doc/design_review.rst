@@ -48,8 +48,12 @@ into the specification and the test or run that covers it.
 11   Static drop reaches 4.9% when the bump      serious   The bump grid's phase is chosen     IR estimate at placement, sign-off
      grid leaves the east bank row 45 um from a            with the floorplan.                 ``ir`` at every full run.
      bump.
-12   A true quarter notch leaves an 84 um south  minor     The notch keeps half the box width  ``scripts/check_floorplan.py``.
-     arm, too short for upright macros.                    and gives up height.
+12   A true quarter notch leaves an 84 um south  minor     The box is 1.6:1 and the notch is   ``scripts/check_floorplan.tcl``
+     arm, too short for upright macros.                    half its width and half its height  (south arm height, notch size).
+                                                           (167.0 x 104.2 um), so the south
+                                                           arm is 104.5 um tall and clears
+                                                           the 92 um that an upright macro
+                                                           needs (section 9.1).
 13   The 52,000 count was not tied to a stage.   minor     Counted at the synthesized          Synthesis count in the run table.
                                                            netlist, routed count beside it.
 ===  ==========================================  ========  ==================================  ==================================

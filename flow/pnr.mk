@@ -8,7 +8,10 @@ LOG_DIR           ?= $(RESULTS_DIR)/logs
 NETLIST           ?= $(RESULTS_DIR)/synth.v
 SDC_FILE          ?= flow/constraints/$(DESIGN_NAME).sdc
 OPENROAD          ?= openroad
-PNR_THREADS       ?= 4
+# Thread counts are pinned, since the placer, the tree builder and the
+# router give another result with another count
+PNR_THREADS       ?= 8
+ROUTE_THREADS     ?= 12
 
 # ------------------------------------------------------------------
 # Platform
@@ -65,6 +68,11 @@ PLACE_DENSITY     ?= 0.62
 GPL_TIMING_DRIVEN ?= 1
 SLVT_SHARE_MAX    ?= 0.35
 
+# Port trees buffered with a margin (percent of the slew and capacitance
+# limits) for the gap between estimated and extracted wires
+HIGH_FANOUT_PORTS ?= scan_en test_mode
+HIGH_FANOUT_MARGIN ?= 30
+
 # Scan
 SCAN_CHAINS       ?= 8
 LOCKUP_CELL       ?= DLLx1_ASAP7_75t_L
@@ -90,10 +98,8 @@ FILL_CELLS        ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
 RCX_RULES         ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO on the routed database (margins in ps, ECO_SLEW_MARGIN in percent of
-# the limits). The flow padded the head of chain 7, whose first flop is a
-# register-port flop, for a test clock whose latency mixed the corners.
+# the limits)
 ECO_HOLD_MARGIN   ?= 10
-ECO_UNPAD_PORTS   ?= scan_in[7]
 ECO_SETUP_PASSES  ?= 0
 ECO_SLEW_MARGIN   ?= 30
 KLAYOUT_TEMPLATE  ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -113,11 +119,12 @@ export SET_RC_TCL MAKE_TRACKS SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES
 export DONT_USE_CELLS PLACE_SITE CORE_UTILIZATION ASPECT_RATIO SOUTH_ARM_MIN
 export MACRO_CHANNEL MACRO_HALO M6_SHARE_MAX M7_SHARE_MAX TAP_CELL TAP_DISTANCE
 export TAP_REACH_MAX PORT_BUFFER PLACE_DENSITY GPL_TIMING_DRIVEN SLVT_SHARE_MAX
+export HIGH_FANOUT_PORTS HIGH_FANOUT_MARGIN
 export SCAN_CHAINS LOCKUP_CELL BUMP_PITCH BUMP_PAD BUMP_EDGE_MAX SRAM_POWER_MW
 export IR_ACTIVITY IR_DROP_MAX_PCT CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER
 export CTS_DELAY_DERATE SRAM_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_END_ITERATION FILL_CELLS RCX_RULES
-export ECO_HOLD_MARGIN ECO_UNPAD_PORTS ECO_SETUP_PASSES ECO_SLEW_MARGIN
+export ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_SLEW_MARGIN
 
 # ------------------------------------------------------------------
 # Stage rules
@@ -129,18 +136,25 @@ PNR_SCRIPTS := flow/scripts
 PNR_COMMON  := $(PNR_SCRIPTS)/platform.tcl $(PLATFORM_DIR)/STACK
 CHECK_FLOORPLAN = $(OPENROAD) -no_init -no_splash -exit -db $(1) scripts/check_floorplan.tcl
 
-# $(call pnr_stage,STAGE,INPUT_FILES,SETTINGS)
-define pnr_stage
+# $(call pnr_run,LOG,SCRIPT,INPUT_FILES,SETTINGS,ENVIRONMENT,THREADS)
+define pnr_run
 	@mkdir -p $(LOG_DIR)
-	@key=$$($(call hash_files,$(2) $(PNR_SCRIPTS)/$(1).tcl $(PNR_COMMON),$(3))); \
+	@key=$$($(call hash_files,$(3) $(PNR_SCRIPTS)/$(2).tcl $(PNR_COMMON),$(4) $(5))); \
 	if $(call up_to_date,$@,$$key); then echo "$(1): up to date ($$key)"; exit 0; fi; \
 	rm -f $@.key; echo "$(1): running (log $(LOG_DIR)/$(1).log)"; start=$$(date +%s); \
-	$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/$(1).tcl \
+	$(5) $(OPENROAD) -no_init -no_splash -threads $(6) -exit $(PNR_SCRIPTS)/$(2).tcl \
 	  > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"; echo $$key > $@.key
 endef
 
-.PHONY: floorplan pdn place cts global-route route eco final gds clock-report ci-place \
+# $(call pnr_stage,STAGE,INPUT_FILES,SETTINGS)
+pnr_stage = $(call pnr_run,$(1),$(1),$(2),$(3),,$(PNR_THREADS))
+
+# $(call mode_stage,LOG,SCRIPT,MODE,INPUT,OUTPUT,EXTRA_INPUTS,SETTINGS)
+mode_stage = $(call pnr_run,$(1),$(2),$(RESULTS_DIR)/$(4) $(6),$(7), \
+  STAGE_MODE=$(3) STAGE_INPUT=$(4) STAGE_OUTPUT=$(5),$(PNR_THREADS))
+
+.PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths ci-place \
   ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
 $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) FORCE
@@ -166,41 +180,61 @@ $(RESULTS_DIR)/3_scan_stitch.odb: $(RESULTS_DIR)/3_gpl.odb FORCE
 	$(call pnr_stage,scan_stitch,$<,$(SCAN_CHAINS) $(LOCKUP_CELL) $(PORT_BUFFER))
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/3_scan_stitch.odb $(SDC_FILE) FORCE
-	$(call pnr_stage,place,$< $(SDC_FILE),$(DONT_USE_CELLS) $(SLVT_SHARE_MAX))
+	$(call pnr_stage,place,$< $(SDC_FILE),$(DONT_USE_CELLS) $(SLVT_SHARE_MAX) $(HIGH_FANOUT_PORTS) \
+	  $(HIGH_FANOUT_MARGIN))
 
 $(RESULTS_DIR)/4_1_tree.odb: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) FORCE
 	$(call pnr_stage,cts,$< $(SDC_FILE),$(DONT_USE_CELLS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
 	  $(CTS_WIRE_LAYER) $(CTS_DELAY_DERATE) $(SRAM_CLOCK_PIN))
 
-$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_1_tree.odb $(SDC_FILE) FORCE
-	$(call pnr_stage,cts_repair,$< $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(DONT_USE_CELLS) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN))
+# After the tree the chains are stitched again by clock leaf, and each
+# repair session times one sign-off mode at both corners: shift (hold
+# only) first, then func.
+$(RESULTS_DIR)/4_2_scan_order.odb: $(RESULTS_DIR)/4_1_tree.odb $(SDC_FILE) FORCE
+	$(call pnr_stage,scan_order,$< $(SDC_FILE),$(SCAN_CHAINS) $(LOCKUP_CELL))
 
-$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) FORCE
-	$(call pnr_stage,global_route,$< $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) \
-	  $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN))
+REPAIR_SETTINGS = $(DONT_USE_CELLS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+GRT_SETTINGS    = $(REPAIR_SETTINGS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) \
+  $(ROUTING_ADJUSTMENT) $(HIGH_FANOUT_PORTS) $(HIGH_FANOUT_MARGIN)
+
+$(RESULTS_DIR)/4_3_cts_shift.odb: $(RESULTS_DIR)/4_2_scan_order.odb $(SDC_FILE) FORCE
+	$(call mode_stage,cts_repair_shift,cts_repair,shift,4_2_scan_order.odb,4_3_cts_shift.odb, \
+	  $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(REPAIR_SETTINGS))
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/4_3_cts_shift.odb $(SDC_FILE) FORCE
+	$(call mode_stage,cts_repair_func,cts_repair,func,4_3_cts_shift.odb,4_cts.odb, \
+	  $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(REPAIR_SETTINGS))
+
+$(RESULTS_DIR)/5_0_grt_shift.odb: $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) FORCE
+	$(call mode_stage,global_route_shift,global_route,shift,4_cts.odb,5_0_grt_shift.odb, \
+	  $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(GRT_SETTINGS))
+
+$(RESULTS_DIR)/5_1_grt.odb: $(RESULTS_DIR)/5_0_grt_shift.odb $(SDC_FILE) FORCE
+	$(call mode_stage,global_route_func,global_route,func,5_0_grt_shift.odb,5_1_grt.odb, \
+	  $(SDC_FILE) $(PNR_SCRIPTS)/report.tcl,$(GRT_SETTINGS))
 
 $(RESULTS_DIR)/5_2_route.odb: $(RESULTS_DIR)/5_1_grt.odb FORCE
-	$(call pnr_stage,detailed_route,$<,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_END_ITERATION))
+	$(call pnr_run,detailed_route,detailed_route,$< $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(ROUTE_END_ITERATION),,$(ROUTE_THREADS))
 
 # ECO on the routed database, one sign-off mode a pass: shift first (ties,
-# the flow's padding of the ports in ECO_UNPAD_PORTS, hold), then func
-# (slew, hold), whose hold repair guards the functional setup.
+# hold), then func (slew, hold), whose hold repair guards the functional
+# setup.
 # $(call eco_pass,MODE,INPUT,OUTPUT)
 define eco_pass
 	@mkdir -p $(LOG_DIR)
 	@key=$$($(call hash_files,$(RESULTS_DIR)/$(2) $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/eco.tcl \
 	  $(PNR_SCRIPTS)/eco_extract.tcl \
-	  $(PNR_SCRIPTS)/report.tcl $(PNR_COMMON),$(1) $(ECO_HOLD_MARGIN) $(ECO_UNPAD_PORTS) \
+	  $(PNR_SCRIPTS)/report.tcl $(PNR_COMMON),$(1) $(ECO_HOLD_MARGIN) \
 	  $(ECO_SETUP_PASSES) $(ECO_SLEW_MARGIN) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(ROUTE_END_ITERATION))); \
 	if $(call up_to_date,$@,$$key); then echo "eco $(1): up to date ($$key)"; exit 0; fi; \
 	rm -f $@.key; echo "eco $(1): running (log $(LOG_DIR)/eco_$(1).log)"; start=$$(date +%s); \
 	ECO_INPUT=$(2) ECO_SPEF=$(RESULTS_DIR)/eco_$(1).spef \
-	$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/eco_extract.tcl \
+	$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(PNR_SCRIPTS)/eco_extract.tcl \
 	  > $(LOG_DIR)/eco_$(1)_extract.log 2>&1 || { tail -n 30 $(LOG_DIR)/eco_$(1)_extract.log; exit 1; }; \
 	ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SPEF=$(RESULTS_DIR)/eco_$(1).spef \
-	$(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/eco.tcl \
+	$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(PNR_SCRIPTS)/eco.tcl \
 	  > $(LOG_DIR)/eco_$(1).log 2>&1 || { tail -n 30 $(LOG_DIR)/eco_$(1).log; exit 1; }; \
 	echo "eco $(1): $$(( $$(date +%s) - start )) s"; echo $$key > $@.key
 endef
@@ -212,7 +246,7 @@ $(RESULTS_DIR)/5_4_eco_func.odb: $(RESULTS_DIR)/5_3_eco_shift.odb $(SDC_FILE) FO
 	$(call eco_pass,func,5_3_eco_shift.odb,5_4_eco_func.odb)
 
 $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_4_eco_func.odb $(SDC_FILE) FORCE
-	$(call pnr_stage,final,$< $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/report.tcl,$(FILL_CELLS))
+	$(call pnr_run,final,final,$< $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/report.tcl,$(FILL_CELLS),,$(ROUTE_THREADS))
 
 # The stream's technology file names the LEFs relative to the DEF's
 # folder, so it is made beside the DEF.
@@ -267,6 +301,21 @@ clock-report: $(RESULTS_DIR)/$(CLOCK_DB)
 	    || { tail -n 20 $(LOG_DIR)/clock_report_$$corner.log; exit 1; }; \
 	  grep '^clock_report:' $(LOG_DIR)/clock_report_$$corner.log; \
 	done
+
+# Worst setup and hold paths of each mode and corner, one a session
+PATHS_DB    ?= 6_final.odb
+PATHS_SPEF  ?= $(RESULTS_DIR)/6_final.spef
+PATHS_COUNT ?= 10
+worst-paths: $(RESULTS_DIR)/$(PATHS_DB)
+	@mkdir -p $(RESULTS_DIR)/reports
+	@for mode in func shift; do for corner in slow typical fast; do \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) \
+	  PATHS_COUNT=$(PATHS_COUNT) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) \
+	    -exit scripts/worst_paths.tcl > $(RESULTS_DIR)/reports/worst_paths_$${mode}_$$corner.rpt 2>&1 \
+	    || { tail -n 20 $(RESULTS_DIR)/reports/worst_paths_$${mode}_$$corner.rpt; exit 1; }; \
+	  grep -q '^worst_paths: hold' $(RESULTS_DIR)/reports/worst_paths_$${mode}_$$corner.rpt \
+	    || { echo "worst-paths: $$mode $$corner has no report"; exit 1; }; \
+	done; done
 
 # $(call ir_estimate,DATABASE,LOG): drop estimate and map in RESULTS_DIR/ir/STAGE.
 # The map needs the GUI, which runs offscreen.

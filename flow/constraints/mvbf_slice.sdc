@@ -7,9 +7,8 @@
 # Mode
 # ------------------------------------------------------------------
 # Sign-off names the mode (MVBF_MODE from its mode variables, else its
-# own SIGNOFF_MODE). The flow leaves both unset: functional clocks with
-# scan_en free, and after the tree test_mode free too, so that repair also
-# sees the shift paths.
+# own SIGNOFF_MODE), and so does every flow stage after the tree. Before
+# the tree the flow leaves both unset: functional clocks with scan_en free.
 if {[info exists ::MVBF_MODE]} {
   set sdc_mode $::MVBF_MODE
 } elseif {[info exists ::env(MVBF_MODE)]} {
@@ -23,6 +22,9 @@ if {$sdc_mode ni {func shift flow}} {
   error "mvbf_slice.sdc: unknown mode '$sdc_mode'"
 }
 set sdc_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {$sdc_mode eq "flow" && $sdc_tree_built} {
+  error "mvbf_slice.sdc: after the tree a stage times func or shift (MVBF_MODE)"
+}
 
 set core_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1142.857}]
 set cfg_period  10000.0
@@ -72,22 +74,6 @@ if {[llength $cfg_mux_out] != 1 || ![llength $cfg_mux_leg(core_clk)] || ![llengt
   error "mvbf_slice.sdc: test clock mux u_cfg_clk_mux not recognized"
 }
 
-# After the tree the flow keeps both mux inputs live, one generated clock
-# for each. They wait for the tree, because two clocks on one pin stop the
-# tree builder.
-set cfg_func_clock cfg_clk
-if {$sdc_mode eq "flow" && $sdc_tree_built} {
-  # Register-port clock as the mux passes it in func
-  create_generated_clock -name cfg_clk_func -combinational \
-    -source [get_ports cfg_clk] -master_clock cfg_clk $cfg_mux_out
-  # core_clk as the mux passes it in shift
-  create_generated_clock -name cfg_clk_test -combinational -add \
-    -source [get_ports core_clk] -master_clock core_clk $cfg_mux_out
-  # The mux output carries one of the two at a time
-  set_clock_groups -physically_exclusive -group cfg_clk_func -group cfg_clk_test
-  set cfg_func_clock cfg_clk_func
-}
-
 if {$sdc_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -132,17 +118,10 @@ switch $sdc_mode {
     set_disable_timing $cfg_mux_leg(cfg_clk)
   }
   flow {
-    if {!$sdc_tree_built} {
-      # Until the tree is built the flow times the functional clocking only
-      set_case_analysis 0 [get_ports test_mode]
-      # Behind the constant select the timer still lists core_clk at the register-port flops
-      set_disable_timing $cfg_mux_leg(core_clk)
-      set ::mvbf_test_mode_held 1
-    } elseif {[info exists ::mvbf_test_mode_held]} {
-      unset_case_analysis [get_ports test_mode]
-      unset_disable_timing $cfg_mux_leg(core_clk)
-      unset ::mvbf_test_mode_held
-    }
+    # Until the tree is built the flow times the functional clocking only
+    set_case_analysis 0 [get_ports test_mode]
+    # Behind the constant select the timer still lists core_clk at the register-port flops
+    set_disable_timing $cfg_mux_leg(core_clk)
   }
 }
 
@@ -207,7 +186,7 @@ if {$sdc_mode eq "shift"} {
   set register_reference $core_reference
   set register_ps [expr {0.4 * $core_period}]
 } else {
-  set register_reference [at_mean_arrival $cfg_func_clock]
+  set register_reference [at_mean_arrival cfg_clk]
   set register_ps 4500.0
 }
 
@@ -241,9 +220,7 @@ set_false_path -hold -from $reset_ports -to $reset_first_stages
 # ------------------------------------------------------------------
 # Each is bounded to one core period without clock latency and has no
 # hold check, because the clocks are asynchronous outside shift. In shift
-# both ends run on core_clk and keep every check. In the flow after the
-# tree the acknowledge side names cfg_clk_func, so hold repair still sees
-# the core_clk leg of the mux there.
+# both ends run on core_clk and keep every check.
 set launch_to_core [concat [mvbf_leaf u_cfg/xreq_level*] [mvbf_leaf u_cfg/xreq_we*] \
   [mvbf_leaf u_cfg/xreq_addr*] [mvbf_leaf u_cfg/xreq_wdata*]]
 set launch_to_cfg  [concat [mvbf_leaf u_regs/xack_level*] [mvbf_leaf u_regs/xack_rdata*]]
@@ -255,17 +232,16 @@ if {$sdc_mode ne "shift"} {
   set_false_path -hold -from $launch_to_core -to [get_clocks core_clk]
 
   # Acknowledge level into its synchronizer and held read data, stable until the port has taken it
-  set_max_delay $crossing_ps -ignore_clock_latency -from $launch_to_cfg -to [get_clocks $cfg_func_clock]
+  set_max_delay $crossing_ps -ignore_clock_latency -from $launch_to_cfg -to [get_clocks cfg_clk]
   # Acknowledge side: asynchronous clocks, and the data are read only after the synchronized acknowledge
-  set_false_path -hold -from $launch_to_cfg -to [get_clocks $cfg_func_clock]
+  set_false_path -hold -from $launch_to_cfg -to [get_clocks cfg_clk]
 }
 
 if {$sdc_mode eq "flow"} {
-  # scan_en is free in the flow and reaches register-port flops. It is held
-  # low under functional clocking and stays timed to cfg_clk_test, the
-  # register-port clock of shift. A bound here would start at the port's
-  # budget, which counts from the mean core arrival, and leave it 110 ps.
-  set_false_path -from [get_ports scan_en] -to [get_clocks $cfg_func_clock]
+  # scan_en is free in the flow and reaches register-port flops, which
+  # take it only in shift, on core_clk. A bound here would start at the
+  # port's budget, which counts from the mean core arrival.
+  set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
   # Both sign-off modes hold scan_en constant, so its hold to any clock is
   # left out of repair rather than padded with buffers on its whole fanout
   set_false_path -hold -from [get_ports scan_en]
@@ -297,10 +273,10 @@ if {$sdc_mode eq "func" && [llength $lockup_outputs]} {
 }
 if {$sdc_mode eq "flow" && [llength $lockup_outputs]} {
   # Chain 7 head under functional clocking, like scan_en above
-  set_false_path -from [get_ports {scan_in[7]}] -to [get_clocks $cfg_func_clock]
+  set_false_path -from [get_ports {scan_in[7]}] -to [get_clocks cfg_clk]
   # Scan link from the register-port segment into the core under functional
-  # clocking. Only the flow sees it, and only shift uses it, where both ends
-  # run on core_clk (cfg_clk_test after the tree) and stay timed. A bound
-  # here would be read through the transparent latch from its opening edge.
-  set_false_path -from [get_clocks $cfg_func_clock] -through $lockup_outputs -to [get_clocks core_clk]
+  # clocking. Only shift uses it, where both ends run on core_clk and stay
+  # timed. A bound here would be read through the transparent latch from
+  # its opening edge.
+  set_false_path -from [get_clocks cfg_clk] -through $lockup_outputs -to [get_clocks core_clk]
 }

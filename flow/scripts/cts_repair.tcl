@@ -1,28 +1,31 @@
 # ------------------------------------------------------------------
-# cts_repair.tcl  Port budgets after the tree, setup and hold repair
+# cts_repair.tcl  Setup and hold repair after the tree, by mode
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
-require_env {HOLD_MARGIN SETUP_MARGIN}
+require_env {HOLD_MARGIN SETUP_MARGIN STAGE_INPUT STAGE_OUTPUT}
 
-load_stage 4_1_tree.odb
-
-# The SDC counts port budgets from the mean register arrival and frees
-# test_mode once the tree exists, so it is read again here.
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# The SDC counts port budgets from the mean register arrival, so it is
+# read again once the tree exists.
+set mode [stage_mode]
+load_stage $::env(STAGE_INPUT)
+read_mode_constraints
 estimate_parasitics -placement
+puts "cts_repair $mode: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-detailed_placement
-estimate_parasitics -placement
+# Shift runs at a tenth of the functional rate, so only hold is repaired
+# in it. The functional pass comes last and guards the functional setup.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
@@ -31,5 +34,5 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-report_stage cts
-save_stage 4_cts.odb
+report_stage "cts_repair $mode"
+save_stage $::env(STAGE_OUTPUT)

@@ -5,10 +5,9 @@
 source [file join [file dirname [info script]] platform.tcl]
 require_env {MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_END_ITERATION}
 
+set ::MVBF_MODE func
 load_stage 5_1_grt.odb
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 
 if {![grt::have_routes]} {
   error "detailed_route: the database holds no global route"

@@ -4,15 +4,12 @@
 # ------------------------------------------------------------------
 # A pass reads the routed database with the parasitics that
 # eco_extract.tcl extracted from it, and times it under one of the
-# sign-off modes (ECO_MODE func or shift) at the slow and the fast corner,
-# which that mode's SDC clocks without generated clocks. It then repairs
-# what the routed views still miss and routes only what changed:
+# sign-off modes (ECO_MODE func or shift) at the slow and the fast corner.
+# It repairs what the routed views still miss and routes only what
+# changed:
 #
-#   shift  tie cells shared by many loads are split, one tie a load; the
-#          hold buffers that the flow put on the head of each port in
-#          ECO_UNPAD_PORTS are taken out (the flow timed them against a
-#          generated test clock whose latency mixed the corners); hold is
-#          then repaired in shift.
+#   shift  tie cells shared by several loads are split, one tie a load;
+#          hold is repaired in shift.
 #   func   slew and capacitance (repair_design, then the nets that the
 #          extracted wires put over a limit, with ECO_SLEW_MARGIN percent),
 #          then hold, repaired in func; setup repair is bounded to
@@ -23,7 +20,7 @@
 # is routed again: global route incrementally, and detailed route, which
 # keeps the wires of the other nets in its first iterations and routes
 # only the nets without wires. A pass that changes nothing writes the
-# database unchanged.
+# database unchanged. Every change is listed in reports/eco_MODE.changes.
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
@@ -107,77 +104,6 @@ proc buffer_cell {inst} {
   return [regexp {^(BUF|HB)} $master]
 }
 
-# Hold buffers that the flow put between a port and its first cell
-proc flow_hold_buffers {port_name} {
-  set bterm [[block] findBTerm $port_name]
-  if {$bterm eq "NULL"} {
-    error "eco: no port $port_name"
-  }
-  set names {}
-  set net [$bterm getNet]
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![buffer_cell $inst]} {
-      break
-    }
-    if {[string match hold* [$inst getName]]} {
-      lappend names [$inst getName]
-    }
-    set next {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set next [$iterm getNet]
-      }
-    }
-    if {$next eq "" || $next eq "NULL"} {
-      break
-    }
-    set net $next
-  }
-  return $names
-}
-
-# Take a buffer out: its loads move to its input net. remove_buffers
-# stops in the global router's incremental mode (GRT-0703) on such chains.
-proc bypass_buffer {name} {
-  set inst [[block] findInst $name]
-  if {$inst eq "NULL" || ![buffer_cell $inst]} {
-    error "eco: $name is not a buffer"
-  }
-  set input {}
-  set output {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      set output [$iterm getNet]
-    }
-  }
-  if {$input eq "" || $output eq "" || $input eq "NULL" || $output eq "NULL"} {
-    error "eco: buffer $name is not connected"
-  }
-  if {[llength [$output getBTerms]]} {
-    error "eco: buffer $name drives a port"
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 # Nets whose slew, capacitance or fanout the extracted parasitics put
 # over a limit
 proc electrical_violator_nets {} {
@@ -247,17 +173,6 @@ if {$eco_mode eq "shift"} {
     }
     repair_tie_fanout -separation 2 $port
   }
-
-  # Flow hold buffers on the heads that the corner-mixed test clock padded
-  if {[info exists ::env(ECO_UNPAD_PORTS)]} {
-    foreach port_name $::env(ECO_UNPAD_PORTS) {
-      set names [flow_hold_buffers $port_name]
-      puts "eco: [llength $names] flow hold buffers behind $port_name: $names"
-      foreach name $names {
-        bypass_buffer $name
-      }
-    }
-  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
   repair_design
@@ -305,11 +220,27 @@ foreach net [signal_nets] {
   }
 }
 set removed 0
-foreach name [array names before_inst] {
+set changes [open [file join $report_dir eco_$eco_mode.changes] w]
+puts $changes "# change instance master (old master) x_um y_um"
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set where [format "%.3f %.3f" [microns $x] [microns $y]]
+  if {![info exists before_inst($name)]} {
+    puts $changes "added $name $master $where"
+  } elseif {$before_master($name) ne $master} {
+    puts $changes "resized $name $master ($before_master($name)) $where"
+  }
+}
+foreach name [lsort [array names before_inst]] {
   if {[[block] findInst $name] eq "NULL"} {
+    puts $changes "removed $name $before_master($name)"
     incr removed
   }
 }
+puts $changes "# [llength $changed] nets rerouted"
+close $changes
 puts "eco $eco_mode: $new_insts cells added, $resized_insts resized, $removed removed,\
   [llength $changed] nets changed"
 

@@ -6,10 +6,9 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
 require_env {FILL_CELLS RCX_RULES}
 
+set ::MVBF_MODE func
 load_stage 5_4_eco_func.odb
-set ::clock_tree_built 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 
 # ------------------------------------------------------------------
 # Fill

@@ -3,14 +3,20 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] platform.tcl]
-require_env {SLVT_SHARE_MAX}
+require_env {SLVT_SHARE_MAX HIGH_FANOUT_PORTS HIGH_FANOUT_MARGIN}
 
 load_stage 3_scan_stitch.odb
 
 detailed_placement
+
+# Synthesis shares a tie cell among up to 128 constant pins
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  repair_tie_fanout -separation 2 [lindex [get_lib_pins */$tie] 0]
+}
 estimate_parasitics -placement
 
 repair_design
+repair_port_trees $::env(HIGH_FANOUT_PORTS) $::env(HIGH_FANOUT_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 
