@@ -154,7 +154,7 @@ pnr_stage = $(call pnr_run,$(1),$(1),$(2),$(3),,$(PNR_THREADS))
 mode_stage = $(call pnr_run,$(1),$(2),$(RESULTS_DIR)/$(4) $(6),$(7), \
   STAGE_MODE=$(3) STAGE_INPUT=$(4) STAGE_OUTPUT=$(5),$(PNR_THREADS))
 
-.PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths ci-place \
+.PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths cell-kinds ci-place \
   ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
 $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) FORCE
@@ -301,6 +301,14 @@ clock-report: $(RESULTS_DIR)/$(CLOCK_DB)
 	    || { tail -n 20 $(LOG_DIR)/clock_report_$$corner.log; exit 1; }; \
 	  grep '^clock_report:' $(LOG_DIR)/clock_report_$$corner.log; \
 	done
+
+# Instances by kind: synthesized logic, repair, hold and clock buffers, ties, fill
+KINDS_DB ?= 6_final.odb
+cell-kinds: $(RESULTS_DIR)/$(KINDS_DB)
+	@KINDS_DB=$(KINDS_DB) $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/cell_kinds.tcl \
+	  2>&1 | grep '^cell_kinds:' | tee $(RESULTS_DIR)/reports/cell_kinds_$(basename $(KINDS_DB)).txt \
+	  | grep -q 'cell_kinds: total' || { echo "cell-kinds: no count"; exit 1; }
+	@cat $(RESULTS_DIR)/reports/cell_kinds_$(basename $(KINDS_DB)).txt
 
 # Worst setup and hold paths of each mode and corner, one a session
 PATHS_DB    ?= 6_final.odb
