@@ -185,7 +185,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-model:
-	$(PYTHON) -m pytest -q tests/cases/test_model.py
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/cases/test_model.py tests/cases/test_reduce_stack.py
 	$(PYTHON) scripts/engine_schedule.py --check rtl/engine_schedule.vh
 	$(PYTHON) scripts/engine_schedule.py --selftest
 	sh tests/cases/four_state/run.sh
