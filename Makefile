@@ -159,6 +159,7 @@ count-lengths: synth-lengths $(NETLIST)
 # Floorplan to placement
 # ------------------------------------------------------------------
 include flow/pnr.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -258,7 +259,7 @@ own-checks: $(RESULTS_DIR)/6_final.gds
 	@cat $(OWN_DIR)/results
 
 # The own checks run beside sign-off, which takes the longer
-signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/bump_sources.toml
+signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/bump_sources.toml views
 	@mkdir -p $(OWN_DIR)
 	@$(MAKE) --no-print-directory own-checks > $(OWN_DIR)/own_checks.log 2>&1 & own=$$!; \
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) \

@@ -27,12 +27,31 @@ LIB_DIR           ?= $(PLATFORM_DIR)/lib/NLDM
 SET_RC_TCL        ?= $(PLATFORM_DIR)/setRC.tcl
 MAKE_TRACKS       ?= $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# The kit's clock gates pass the clock from CLK to GCLK only "when (ENA) +
+# (!ENA * SE)", and OpenSTA reads that condition as false once scan_en (SE)
+# is held at 1, so in shift it left every flop behind a gate unclocked.
+# The flow reads copies of the sequential views without that condition,
+# as sign-off does. Before the tree scan_en is never held, so only the
+# stages that time shift name these copies among their inputs.
+ICG_LIB_DIR       ?= $(PLATFORM_DIR)/lib/clock_gate
+seq_lib = $(ICG_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+SEQ_LIBS          := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(call seq_lib,$(vt),$(corner))))
+
+$(ICG_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(ICG_LIB_DIR)
+	@sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	@removed=$$(( $$(wc -l < $<) - $$(wc -l < $@.new) )); \
+	gates=$$(grep -c '^ *cell (ICG' $<); \
+	if [ $$removed -ne $$(( 4 * gates )) ] || [ $$gates -eq 0 ]; then \
+	  echo "clock gate views: $$removed conditions removed from $$gates gates in $<"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+
 kit_libs = $(foreach vt,LVT RVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+  $(call seq_lib,$(vt),$(1)))
 
 SLOW_LIB_FILES    ?= $(call kit_libs,SS) $(MACRO_LIB)
 FAST_LIB_FILES    ?= $(call kit_libs,FF) $(MACRO_LIB)
@@ -151,13 +170,15 @@ endef
 pnr_stage = $(call pnr_run,$(1),$(1),$(2),$(3),,$(PNR_THREADS))
 
 # $(call mode_stage,LOG,SCRIPT,MODE,INPUT,OUTPUT,EXTRA_INPUTS,SETTINGS)
-mode_stage = $(call pnr_run,$(1),$(2),$(RESULTS_DIR)/$(4) $(6),$(7), \
+mode_stage = $(call pnr_run,$(1),$(2),$(RESULTS_DIR)/$(4) $(6) $(SEQ_LIBS),$(7), \
   STAGE_MODE=$(3) STAGE_INPUT=$(4) STAGE_OUTPUT=$(5),$(PNR_THREADS))
 
 .PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths cell-kinds ci-place \
   ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
-$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) FORCE
+$(LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/STACK ;
+
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(SEQ_LIBS) FORCE
 	$(call pnr_stage,floorplan,$(NETLIST),$(PLACE_SITE) $(CORE_UTILIZATION) \
 	  $(ASPECT_RATIO) $(SOUTH_ARM_MIN) $(MACRO_CHANNEL) $(MACRO_HALO))
 
