@@ -27,7 +27,8 @@ Port                   Dir  Width  Clock      Function
 ``m_axis_tready``      in   1      core_clk   pixel stream ready
 ``m_axis_tlast``       out  1      core_clk   last pixel of a column
 ``m_axis_tuser``       out  1      core_clk   first pixel of a frame
-``cfg_clk``            in   1                 register-port clock, 100 MHz
+``cfg_clk``            in   1                 register-port clock, 100 MHz,
+                                              asynchronous to ``core_clk``
 ``cfg_rst_n``          in   1      async      register-port reset, active low
 ``cfg_req``            in   1      cfg_clk    access request
 ``cfg_we``             in   1      cfg_clk    write when high
@@ -134,6 +135,9 @@ FRAME_FIRST, and ``m_axis_tlast`` on the last pixel of a tile with
 COLUMN_LAST. Once ``m_axis_tvalid`` is high it stays high, with its data
 unchanged, until the beat is taken. Every accepted tile gives exactly P
 pixels, and every pixel leaves without further input on the sample stream.
+While neither stream stalls, pixels leave at the pixel interval of the
+specification (10 L core cycles, section 2), provided that P meets the stream
+bound in the MVBF Slice Integration Notes, section 4.2.
 
 4 Register Port
 ===============
@@ -147,7 +151,10 @@ one ``cfg_clk`` cycle an access, and ``cfg_rdata`` is valid in that cycle (zero
 for a write). An access completes in the cycle where ``cfg_req`` and
 ``cfg_ack`` are both high. A ``cfg_req`` still high in the next cycle starts a
 new access with the fields of that cycle. The access crosses to the core
-domain, so it takes about ten ``cfg_clk`` cycles.
+domain, so it takes about ten ``cfg_clk`` cycles. ``cfg_ack`` rises only in
+answer to a request. A host that drops ``cfg_req`` together with a
+register-port reset may still see a ``cfg_ack`` before the reset takes
+effect.
 
 4.2 Registers
 -------------
@@ -169,12 +176,16 @@ Address  Name               Access  Reset         Function
 0x04     LOAD_FRAC          RW      0x0100        [15:0] loading, 2^-16 of trace
 0x05     Z0                 RW      0             first pixel depth, 2^-16 samples
 0x06     DZ                 RW      0x00010000    pixel depth step, 2^-16 samples
-0x07     X0                 RW      0             first column position, signed
-0x08     DX                 RW      0             column step, signed
+0x07     X0                 RW      0             first column position, signed,
+                                                  2^-16 samples
+0x08     DX                 RW      0             column step, signed, 2^-16
+                                                  samples
 0x09     WINDOW_MISSES      RO/WC   0             [15:0] pairs outside the window
 0x0A     BAD_TILES          RO/WC   0             [15:0] tiles marked bad
-0x10+a   COS[a]             RW      0x4000        [15:0] cos of angle a, 2^-14
-0x20+a   SIN[a]             RW      0             [15:0] sin of angle a, 2^-14
+0x10+a   COS[a]             RW      0x4000        [15:0] cos of angle a, signed,
+                                                  2^-14
+0x20+a   SIN[a]             RW      0             [15:0] sin of angle a, signed,
+                                                  2^-14
 =======  =================  ======  ============  ===============================
 
 WC means that a write of any value clears the counter. The counters wrap.
@@ -199,7 +210,13 @@ order is free. A staged write without a commit never reaches the datapath.
 
 Each reset is asynchronous at its port and is synchronized in its own domain,
 so it takes effect two cycles of that domain's clock after the port falls and
-ends two cycles after it rises.
+ends two cycles after it rises. The clock must run while its reset is held,
+because every flop resets synchronously. A low pulse resets the domain when
+it spans one rising edge of the domain's clock with the synchronizer's setup
+and hold met, and a pulse of two clock periods always does. After the first
+reset of each domain, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser`` and ``cfg_ack`` are never unknown, and ``m_axis_tdata`` is
+known whenever ``m_axis_tvalid`` is high.
 
 ====================  =========================================================
 Event                 Outcome
