@@ -164,14 +164,41 @@ proc repair_routed_electrical {margin} {
   }
 }
 
+# Tie cells driving more than one load. Placement gives each constant pin
+# its own tie, so a routed database normally has none.
+proc shared_ties {master} {
+  set shared {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+        lappend shared [$inst getName]
+      }
+    }
+  }
+  return $shared
+}
+
 if {$eco_mode eq "shift"} {
-  # One tie cell a load
+  # One tie cell a load, only where a tie is still shared: repair_tie_fanout
+  # replaces every tie it sees, shared or not.
   foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     set port [lindex [get_lib_pins */$tie] 0]
     if {$port eq ""} {
       error "eco: no tie cell port $tie"
     }
-    repair_tie_fanout -separation 2 $port
+    set master [lindex [split $tie /] 0]
+    set shared [shared_ties $master]
+    puts "eco shift: [llength $shared] $master cells drive more than one load"
+    if {[llength $shared]} {
+      repair_tie_fanout -separation 2 $port
+    }
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 } else {
@@ -244,6 +271,69 @@ close $changes
 puts "eco $eco_mode: $new_insts cells added, $resized_insts resized, $removed removed,\
   [llength $changed] nets changed"
 
+# Detailed route of the nets without wires. The router can stop with
+# DRT-1231 on a pin of a rerouted net whose every access point the kept
+# wires of untouched neighbours now cover. The wires of every net on the
+# pins of that instance and of the cells within ECO_ACCESS_REACH um of it
+# are then destroyed, routed globally again and the detailed route rerun,
+# at most five times.
+set ::eco_access_reach 2.0
+proc route_eco {route_args} {
+  for {set round 0} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} err]
+    set out [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $out]
+    if {$err ne "DRT-1231" || ![llength $pins] || $round >= 5} {
+      error "eco: detailed route: $err"
+    }
+    set nets {}
+    foreach {- pin} $pins {
+      # The message keeps the escaped brackets of the database's names
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [[block] findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose instance is not found"
+      }
+      set box [$inst getBBox]
+      set reach [ord::microns_to_dbu $::eco_access_reach]
+      set x0 [expr {[$box xMin] - $reach}]
+      set y0 [expr {[$box yMin] - $reach}]
+      set x1 [expr {[$box xMax] + $reach}]
+      set y1 [expr {[$box yMax] + $reach}]
+      foreach near [[block] getInsts] {
+        set b [$near getBBox]
+        if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$near getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+          }
+        }
+      }
+      puts "eco: DRT-1231 on $pin"
+    }
+    set nets [lsort -unique $nets]
+    puts "eco: round [expr {$round + 1}]: rerouting the [llength $nets] nets around\
+      [expr {[llength $pins] / 2}] pins without access"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    lappend ::eco_access_nets {*}[lmap net $nets {$net getName}]
+  }
+}
+set ::eco_access_nets {}
+
 if {[llength $changed]} {
   foreach net $changed {
     set wire [$net getWire]
@@ -259,7 +349,7 @@ if {[llength $changed]} {
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
     -output_drc [file join $report_dir route_drc_eco_$eco_mode.rpt] \
     -verbose 1]
-  detailed_route {*}$route_args
+  route_eco $route_args
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
@@ -274,6 +364,11 @@ if {[llength $changed]} {
 } else {
   global_route -end_incremental
 }
+
+set changes [open [file join $report_dir eco_$eco_mode.changes] a]
+set access_nets [lsort -unique $::eco_access_nets]
+puts $changes "# [llength $access_nets] nets rerouted for pin access: $access_nets"
+close $changes
 
 report_design_area
 save_stage $::env(ECO_OUTPUT)
