@@ -245,7 +245,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_DIR  := build/signoff/$(DESIGN_NAME)
 OWN_DIR      := build/signoff/own
-OWN_CHECKS   := clock-report layout-metrics ir-final scan-flush four-state
+OWN_CHECKS   := clock-report layout-metrics ir-final scan-flush four-state timing-model
 
 .PHONY: signoff own-checks
 

@@ -18,7 +18,7 @@ VIEWS_CORNERS := ss tt ff
 # Views kept in the repository, equal to the built ones
 VIEWS_KEPT := $(DESIGN_NAME).lef $(DESIGN_NAME)_bumps.csv \
   $(foreach mode,$(VIEWS_MODES),$(DESIGN_NAME)_$(mode).sdc \
-    $(foreach corner,$(VIEWS_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).lib))
+    $(foreach corner,$(VIEWS_CORNERS),$(DESIGN_NAME)_$(mode)_$(corner).lib $(DESIGN_NAME)_$(mode)_$(corner)_min.lib))
 
 VIEWS_BUILT := $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT) $(DESIGN_NAME).gds $(DESIGN_NAME).spef \
   $(DESIGN_NAME).v $(DESIGN_NAME)_scan.txt)
@@ -26,7 +26,7 @@ VIEWS_BUILT := $(addprefix $(VIEWS_DIR)/,$(VIEWS_KEPT) $(DESIGN_NAME).gds $(DESI
 # Text in a hand-off SDC that only this machine's sign-off provides
 VIEWS_SDC_FOREIGN := /opt/signoff|at_mean_arrival|mean_clock_arrival|clock_arrival
 
-.PHONY: views views-update views-selftest
+.PHONY: views views-update views-selftest timing-model timing-model-selftest
 
 views: $(VIEWS_BUILT)
 	@echo "views: $(words $(VIEWS_BUILT)) views of $(VIEWS_DB) in $(VIEWS_DIR)"
@@ -111,6 +111,13 @@ $(VIEWS_DIR)/$(DESIGN_NAME).spef: FORCE
 # ------------------------------------------------------------------
 # Timing models
 # ------------------------------------------------------------------
+# Each model comes with an early copy (_min.lib) for hold. The data inputs
+# are driven at the slew of the port buffer (PORT_BUFFER) when it is
+# driven by a DFFHQNx1 and loads 1.5 fF, from the kit's tables (ps).
+
+VIEWS_INPUT_SLEW_ss := 17.4 15.4
+VIEWS_INPUT_SLEW_tt := 11.1 10.0
+VIEWS_INPUT_SLEW_ff := 7.9  7.2
 
 views_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 views_corner_libs = $(if $(filter ss,$(1)),$(SLOW_LIB_FILES),$(if $(filter tt,$(1)),$(TYPICAL_LIB_FILES),$(FAST_LIB_FILES)))
@@ -118,11 +125,38 @@ views_corner_libs = $(if $(filter ss,$(1)),$(SLOW_LIB_FILES),$(if $(filter tt,$(
 # $(call views_model,MODE,CORNER)
 define views_model
 $(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: FORCE
+	@test -s $$(@:.lib=_min.lib) || rm -f $$@.key
 	$$(call views_run,views_$(1)_$(2),views_timing,$$(VIEWS_DB) $$(VIEWS_SPEF) $$(SDC_FILE) \
-	  $$(call views_corner_libs,$(2)),$(1) $(2),VIEWS_DB=$$(VIEWS_DB) VIEWS_SPEF=$$(VIEWS_SPEF) \
-	  VIEWS_MODE=$(1) VIEWS_CORNER=$(call views_upper,$(2)) VIEWS_OUTPUT=$$@)
+	  $$(call views_corner_libs,$(2)),$(1) $(2) $$(VIEWS_INPUT_SLEW_$(2)),VIEWS_DB=$$(VIEWS_DB) \
+	  VIEWS_SPEF=$$(VIEWS_SPEF) VIEWS_MODE=$(1) VIEWS_CORNER=$(call views_upper,$(2)) VIEWS_OUTPUT=$$@ \
+	  VIEWS_INPUT_SLEW="$$(VIEWS_INPUT_SLEW_$(2))",test -s $$(@:.lib=_min.lib))
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2)_min.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib
+	@test -s $$@ || { echo "views: $$@ missing"; exit 1; }
 endef
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------
+# Timing model check
+# ------------------------------------------------------------------
+# The models of SS and FF, with their early copies, against the netlist
+# and parasitics of the same views (Timing Model Check). The self-test
+# plants faults in copies of the func model at SS. The clock gate copies
+# of the sequential views are read, not made: a rule on them would remake
+# them with the platform each time.
+
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/timing_model
+views_checked = $(foreach mode,$(1),$(foreach corner,$(2), \
+  $(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(mode)_$(corner)_min.lib)) \
+  $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef
+views_check_run = OUT=$(VIEWS_CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=2 JOBS=2 bash tests/cases/timing_model/run.sh \
+  $(1) $(VIEWS_DIR) $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef
+
+timing-model: $(call views_checked,$(VIEWS_MODES),ss ff)
+	$(call views_check_run,)
+
+timing-model-selftest: $(call views_checked,func,ss)
+	$(call views_check_run,--selftest)
 
 # ------------------------------------------------------------------
 # Constraints
@@ -204,7 +238,7 @@ views-selftest: $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME)_func
 	  > $(VIEWS_SELFTEST_DIR)/driven.sdc
 	@$(call views_expect_fail,model driver check,SDC_FILE=$(VIEWS_SELFTEST_DIR)/driven.sdc \
 	  VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_MODE=func VIEWS_CORNER=SS \
-	  VIEWS_OUTPUT=$(VIEWS_SELFTEST_DIR)/driven.lib $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) \
+	  VIEWS_INPUT_SLEW="$(VIEWS_INPUT_SLEW_ss)" VIEWS_OUTPUT=$(VIEWS_SELFTEST_DIR)/driven.lib $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) \
 	  -exit $(PNR_SCRIPTS)/views_timing.tcl,$(VIEWS_SELFTEST_DIR)/timing.log,a driving cell is left)
 	@sed '0,/\["M7", [0-9.]*, [0-9.]*\], /s///' $(VIEWS_BUMP_SOURCES) > $(VIEWS_SELFTEST_DIR)/dropped.toml
 	@! cmp -s $(VIEWS_BUMP_SOURCES) $(VIEWS_SELFTEST_DIR)/dropped.toml \
