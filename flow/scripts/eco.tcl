@@ -144,6 +144,15 @@ proc electrical_violator_nets {} {
 # fall below the extracted wires (277 against 353 ps on that net). The
 # other nets keep their extracted parasitics, which are read again after
 # the estimate; nets that later repairs change get placement estimates.
+# A net that no repair has touched since the routed database keeps valid
+# extracted parasitics; a changed net keeps the stale ones of its old
+# wires (STA-1651 on a second read) and is judged on placement estimates.
+proc net_unchanged {sta_net} {
+  set net [sta::sta_to_db_net $sta_net]
+  set name [$net getName]
+  return [expr {[info exists ::before_net($name)] && $::before_net($name) eq [net_signature $net]}]
+}
+
 proc repair_routed_electrical {margin} {
   set nets [electrical_violator_nets]
   puts "eco: [llength $nets] nets over an electrical limit on extracted wires:\
@@ -151,16 +160,36 @@ proc repair_routed_electrical {margin} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(ECO_SPEF)
   read_spef -corner fast $::env(ECO_SPEF)
-  if {![llength $nets]} {
-    return
-  }
   set max_wire_length [rsz::check_max_wire_length 0 false]
-  foreach net $nets {
-    rsz::repair_net_cmd $net $max_wire_length $margin $margin
+  # Placement estimates fall short of the routed wires by an unknown
+  # share, so a net that repair leaves untouched is repaired again with a
+  # wider margin, at most twice.
+  for {set round 0} {[llength $nets] && $round < 3} {incr round} {
+    set round_margin [expr {$margin + 20 * $round}]
+    foreach net $nets {
+      rsz::repair_net_cmd $net $max_wire_length $round_margin $round_margin
+    }
+    set nets [lmap net [electrical_violator_nets] {
+      if {![net_unchanged $net]} continue
+      set net
+    }]
+    puts "eco: round [expr {$round + 1}] at $round_margin%: [llength $nets] untouched nets\
+      still over a limit on extracted wires"
   }
-  set left [electrical_violator_nets]
-  if {[llength $left]} {
-    error "eco: nets still over an electrical limit: [lmap net $left {get_full_name $net}]"
+  if {[llength $nets]} {
+    error "eco: nets still over an electrical limit: [lmap net $nets {get_full_name $net}]"
+  }
+  # Changed nets on placement estimates, then the extracted view again
+  estimate_parasitics -placement
+  set changed [lmap net [electrical_violator_nets] {
+    if {[net_unchanged $net]} continue
+    set net
+  }]
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+  if {[llength $changed]} {
+    error "eco: repaired nets over an electrical limit on placement estimates:\
+      [lmap net $changed {get_full_name $net}]"
   }
 }
 
