@@ -33,6 +33,16 @@ content keys matched those of runs full-1 and eco-1 (same thread count), so
 no single uninterrupted run from synthesis through the ECO stages has been
 made.
 
+The flow at HEAD differs from that of eco-2: the clock tree, the scan order
+after the tree, the repair of each sign-off mode in a session of its own,
+ties and port trees at placement, the ECO passes and the hand-off views.
+Its clean run, full-2 (runs/full-2.rst), has reached the ECO func pass and
+has no verdict yet, so `make signoff` at HEAD is not yet shown to end in
+SIGNOFF PASS. So far full-2 has 4,703 hold buffers through the ECO shift
+pass against 17,938 in eco-2, 2,511 scan links between clock leaves against
+8,931, a core_clk spread of 26.1 ps at SS on placement estimates after the
+tree against 114 ps, and no tie work in the ECO.
+
 Open and known weak, each with its figure:
 
 - Cell count: 107,581 logic cells at synthesis against the specification's
@@ -50,11 +60,20 @@ Open and known weak, each with its figure:
   out.
 - Three mutant survivors in the draw, below the bars (doc/plan.rst
   section 13.2).
-- The flow's own view before the ECO misses hold in shift at the register
-  port (a generated test clock whose latency mixes the corners) and shares
-  tie cells among up to 128 loads; the ECO passes repair both on the routed
-  database. The core_clk tree spreads 114 ps at SS, which costs about
-  17,500 hold buffers.
+- In eco-2, the flow's own view before the ECO misses hold in shift at the
+  register port (a generated test clock whose latency mixes the corners)
+  and shares tie cells among up to 128 loads, and the core_clk tree spreads
+  114 ps at SS, which costs about 17,500 hold buffers. The flow at HEAD
+  fixes these at their causes; full-2 still has 4,464 hold buffers after
+  the tree (aim: under 3,000).
+- In full-2, detailed routing put five nets up to 375.6 ps of slew against
+  320 ps where global route met the limit; the ECO func pass repairs them,
+  and the cause is not yet found.
+- Hand-off views: `make views` builds them and `make timing-model` checks
+  the Liberty models against the flat layout; both ran only on full-2's
+  routed database before the ECO (392 port checks a mode and corner within
+  3 ps + 2%, the self-test failing on each planted fault). The views are
+  not yet committed, and the release has not been made.
 
 The ECO stages run outside CI, which stops after scan stitching
 (`make ci`, below); the routed figures come from the runs named here.
@@ -107,6 +126,9 @@ figure, with the run and commit that made it.
 | `make ir-estimate`, `make ir-final` | static drop with the bump-map sources at placement and on the final database, with a map (`doc/ir_map_vdd.png` is the final one) |
 | `make scan-flush` | a pattern through all eight chains of the final netlist, with length and inversion checked |
 | `make layout-images` | the README pictures |
+| `make views` | hand-off views of the final database: LEF abstract, Liberty models with early copies (func and shift at SS, TT, FF), self-contained SDCs, netlists, SPEF, chain list and bump feed points |
+| `make timing-model`, `make timing-model-selftest` | the Liberty models against the flat netlist and SPEF at SS and FF, and the same with a removed arc and a changed delay planted |
+| `make worst-paths`, `make cell-kinds` | the worst paths of each mode and corner, and the instances of a layout by kind |
 | `make four-state` | four-state simulation (Icarus) in which no control output may be unknown after reset |
 
 `build/` is a link to a folder under `/var/cache` on the development
