@@ -456,6 +456,11 @@ register port's. Counted from ``core_clk`` as a crossing, its bound took in
 the reference flop's clock arrival and left less delay than hold in
 ``shift`` needs on the same wire (run full-1).
 
+The slice is one level with no hardened block inside it, so the
+specification's flat timing across a hierarchy does not apply to it; its
+timing model is instead checked against its own flat layout (Timing Model
+Check).
+
 11 Accuracy
 ===========
 
