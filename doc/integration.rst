@@ -186,8 +186,9 @@ the tile size and the 32 angle constants, then writes ``CONTROL.COMMIT``, and
 the values take effect at the next frame start, which is when the slice
 begins the first pixel of a tile with FRAME_FIRST. A commit acknowledged
 before that point applies to that frame. ``STATUS.COMMIT_PENDING`` shows a
-commit that has not yet been taken. Register accesses take about ten
-register-port cycles each, because they cross into the core clock domain.
+commit that has not yet been taken. Register accesses take a few
+register-port cycles each, because they cross into the core clock domain and
+back through two-flop synchronizers.
 
 4.2 Stream bounds
 -----------------

@@ -87,7 +87,8 @@ Bits       Field            Meaning
 Only an angle 0 header begins a tile. A tile takes one of two slots before its
 header is accepted: while no slot is free, ``s_axis_tready`` is low at a tile
 start. Beats that arrive while the packer waits for a tile start and are not
-an angle 0 header are accepted and discarded, and produce no pixels.
+an angle 0 header are accepted and discarded. They produce no pixels, mark
+no tile bad and change neither ``BAD_TILES`` nor ``STATUS.BAD_TILE``.
 
 2.4 Malformed tiles
 -------------------
@@ -111,9 +112,10 @@ only checks the tile, so an error never changes the number of tiles. A bad
 tile keeps its slot and gives P pixels of value zero, in order, and is counted
 in ``BAD_TILES``. ``STATUS.BAD_TILE`` is set.
 
-A bad tile otherwise runs like a good one. Its flags take effect (a column
-start moves the column position, a frame start loads a pending commit), and
-its P pixels advance the delays, so the next good tile of the column has the
+A bad tile otherwise runs like a good one. Its flags take effect as for a
+good tile: a column start moves the column position, a frame start loads a
+pending commit, and its pixels carry ``m_axis_tuser`` and ``m_axis_tlast``
+as section 3 gives them. Its P pixels advance the delays, so the next good tile of the column has the
 right delays. Its pixels count no window misses. An ``s_axis_tlast`` on any
 beat but the tile's last, header beats included, is early, so an angle 0
 header with ``s_axis_tlast`` high begins a tile that is bad at once.
@@ -132,8 +134,10 @@ in the specification, section 4.
 The pixel stream is AXI4-Stream with one pixel a beat, {Q[15:0], I[15:0]} on
 ``m_axis_tdata``. ``m_axis_tuser`` is high on the first pixel of a tile with
 FRAME_FIRST, and ``m_axis_tlast`` on the last pixel of a tile with
-COLUMN_LAST. Once ``m_axis_tvalid`` is high it stays high, with its data
-unchanged, until the beat is taken. Every accepted tile gives exactly P
+COLUMN_LAST. Once ``m_axis_tvalid`` is high it stays high until the beat is
+taken, and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` do not
+change in the meantime. A core reset is the one exception, because it drops
+``m_axis_tvalid`` and loses the beat (section 5). Every accepted tile gives exactly P
 pixels, and every pixel leaves without further input on the sample stream.
 While neither stream stalls, pixels leave at the pixel interval of the
 specification (10 L core cycles, section 2), provided that P meets the stream
@@ -149,9 +153,11 @@ The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 and holds all four until ``cfg_ack`` is high. ``cfg_ack`` is high for exactly
 one ``cfg_clk`` cycle an access, and ``cfg_rdata`` is valid in that cycle (zero
 for a write). An access completes in the cycle where ``cfg_req`` and
-``cfg_ack`` are both high. A ``cfg_req`` still high in the next cycle starts a
-new access with the fields of that cycle. The access crosses to the core
-domain, so it takes about ten ``cfg_clk`` cycles. ``cfg_ack`` rises only in
+``cfg_ack`` are both high. A ``cfg_req`` still high after that starts a new
+access once the previous one has cleared the synchronizers, a few cycles
+later, with the fields of the cycle in which it starts. The access crosses to
+the core domain and back through two-flop synchronizers, so it takes a few
+``cfg_clk`` cycles, and longer while a core reset holds it (section 5). ``cfg_ack`` rises only in
 answer to a request. A host that drops ``cfg_req`` together with a
 register-port reset may still see a ``cfg_ack`` before the reset takes
 effect.
@@ -168,19 +174,23 @@ first frame start after a commit (section 4.3).
 =======  =================  ======  ============  ===============================
 Address  Name               Access  Reset         Function
 =======  =================  ======  ============  ===============================
-0x00     ID                 RO      0x4D5601LL    identity, LL = SUBARRAY_LEN
+0x00     ID                 RO      0x4D5601LL    [31:8] 0x4D5601, [7:0] LL =
+                                                  SUBARRAY_LEN
 0x01     CONTROL            WO      0             [0] COMMIT, write 1
 0x02     STATUS             RO/W1C  0             [0] COMMIT_PENDING (RO),
                                                   [1] BAD_TILE (W1C)
 0x03     TILE_PIXELS        RW      0x40          [7:0] P, 0 means 256
 0x04     LOAD_FRAC          RW      0x0100        [15:0] loading, 2^-16 of trace
-0x05     Z0                 RW      0             first pixel depth, 2^-16 samples
-0x06     DZ                 RW      0x00010000    pixel depth step, 2^-16 samples
-0x07     X0                 RW      0             first column position, signed,
+0x05     Z0                 RW      0             [31:0] first pixel depth,
                                                   2^-16 samples
-0x08     DX                 RW      0             column step, signed, 2^-16
-                                                  samples
+0x06     DZ                 RW      0x00010000    [31:0] pixel depth step,
+                                                  2^-16 samples
+0x07     X0                 RW      0             [31:0] first column position,
+                                                  signed, 2^-16 samples
+0x08     DX                 RW      0             [31:0] column step, signed,
+                                                  2^-16 samples
 0x09     WINDOW_MISSES      RO/WC   0             [15:0] pairs outside the window
+                                                  (specification, section 4.3)
 0x0A     BAD_TILES          RO/WC   0             [15:0] tiles marked bad
 0x10+a   COS[a]             RW      0x4000        [15:0] cos of angle a, signed,
                                                   2^-14
@@ -188,7 +198,11 @@ Address  Name               Access  Reset         Function
                                                   2^-14
 =======  =================  ======  ============  ===============================
 
-WC means that a write of any value clears the counter. The counters wrap.
+WC means that a write of any value clears the counter. The counters wrap. A
+tile is counted in ``BAD_TILES``, and ``STATUS.BAD_TILE`` is set, when its
+error is found, before any of its pixels leaves. A window miss is counted
+before its pixel leaves. A read issued after the last pixel of a tile has
+been taken therefore includes that tile.
 TILE_PIXELS, LOAD_FRAC, Z0, DZ, X0, DX, COS and SIN are staged. CONTROL reads
 as zero.
 
@@ -201,7 +215,9 @@ FRAME_FIRST. At a frame start with a commit pending, every active register
 loads from its staged copy and COMMIT_PENDING clears. The frame then runs on
 those values to its end, including the pixels of its last tile still in the
 pipeline: ``LOAD_FRAC`` travels with each pixel. A commit acknowledged before
-the frame start applies to that frame. A commit whose access is still in
+the frame start applies to that frame. The frame start comes before the
+frame's first pixel leaves, so a commit written after that pixel has been
+taken applies to the next frame. A commit whose access is still in
 flight at the frame start applies to that frame or to the next one, and the
 order is free. A staged write without a commit never reaches the datapath.
 
