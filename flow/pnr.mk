@@ -175,7 +175,7 @@ pnr_stage = $(call pnr_run,$(1),$(1),$(2),$(3),,$(PNR_THREADS))
 mode_stage = $(call pnr_run,$(1),$(2),$(RESULTS_DIR)/$(4) $(6) $(SEQ_LIBS),$(7), \
   STAGE_MODE=$(3) STAGE_INPUT=$(4) STAGE_OUTPUT=$(5),$(PNR_THREADS))
 
-.PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths cell-kinds ci-place \
+.PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths cell-kinds slew-cause hold-links ci-place \
   ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
 $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/STACK ;
@@ -347,6 +347,35 @@ worst-paths: $(RESULTS_DIR)/$(PATHS_DB)
 	  grep -q '^worst_paths: hold' $(RESULTS_DIR)/reports/worst_paths_$${mode}_$$corner.rpt \
 	    || { echo "worst-paths: $$mode $$corner has no report"; exit 1; }; \
 	done; done
+
+# Scan and data inputs under the hold margin after the tree, by clock leaf
+# of the path's two registers, one corner a session
+HOLD_DB ?= 4_2_scan_order.odb
+hold-links: $(RESULTS_DIR)/$(HOLD_DB)
+	@mkdir -p $(RESULTS_DIR)/reports
+	@for corner in slow fast; do \
+	  HOLD_DB=$(HOLD_DB) HOLD_MODE=shift HOLD_CORNER=$$corner $(OPENROAD) -no_init -no_splash \
+	    -threads $(PNR_THREADS) -exit scripts/hold_links.tcl > $(RESULTS_DIR)/reports/hold_links_$$corner.log 2>&1 \
+	    || { tail -n 20 $(RESULTS_DIR)/reports/hold_links_$$corner.log; exit 1; }; \
+	  grep '^hold_links:' $(RESULTS_DIR)/reports/hold_links_$$corner.log; \
+	  grep -q '^hold_links: D   same' $(RESULTS_DIR)/reports/hold_links_$$corner.log \
+	    || { echo "hold-links: $$corner has no count"; exit 1; }; \
+	done
+
+# Pins nearest the slew limit on extracted wires, beside their placement
+# estimates, routed length and vias
+SLEW_DB    ?= 5_3_eco_shift.odb
+SLEW_SPEF  ?= $(RESULTS_DIR)/eco_func.spef
+SLEW_MODE  ?= func
+SLEW_COUNT ?= 20
+slew-cause: $(RESULTS_DIR)/$(SLEW_DB)
+	@mkdir -p $(RESULTS_DIR)/reports
+	@SLEW_DB=$(SLEW_DB) SLEW_SPEF=$(SLEW_SPEF) SLEW_MODE=$(SLEW_MODE) SLEW_COUNT=$(SLEW_COUNT) \
+	  $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/slew_cause.tcl \
+	  > $(RESULTS_DIR)/reports/slew_cause.log 2>&1 || { tail -n 20 $(RESULTS_DIR)/reports/slew_cause.log; exit 1; }
+	@grep '^slew_cause:' $(RESULTS_DIR)/reports/slew_cause.log | tee $(RESULTS_DIR)/reports/slew_cause.txt \
+	  | grep -q 'slew_cause: [0-9]' || { echo "slew-cause: no pins reported"; exit 1; }
+	@cat $(RESULTS_DIR)/reports/slew_cause.txt
 
 # $(call ir_estimate,DATABASE,LOG): drop estimate and map in RESULTS_DIR/ir/STAGE.
 # The map needs the GUI, which runs offscreen.
