@@ -121,7 +121,8 @@ RCX_RULES         ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # ECO on the routed database (margins in ps, ECO_SLEW_MARGIN in percent of
 # the limits)
 ECO_HOLD_MARGIN   ?= 10
-ECO_SETUP_PASSES  ?= 0
+ECO_SETUP_MARGIN  ?= 15
+ECO_SETUP_PASSES  ?= 100
 ECO_SLEW_MARGIN   ?= 30
 KLAYOUT_TEMPLATE  ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS          ?= $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -145,7 +146,7 @@ export SCAN_CHAINS LOCKUP_CELL BUMP_PITCH BUMP_PAD BUMP_EDGE_MAX SRAM_POWER_MW
 export IR_ACTIVITY IR_DROP_MAX_PCT CTS_BUFFERS CTS_ROOT_BUFFER CTS_WIRE_LAYER
 export CTS_DELAY_DERATE CTS_MAX_FANOUT SRAM_CLOCK_LEAD SRAM_CLOCK_PIN SETUP_MARGIN HOLD_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_END_ITERATION FILL_CELLS RCX_RULES
-export ECO_HOLD_MARGIN ECO_SETUP_PASSES ECO_SLEW_MARGIN
+export ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_SETUP_PASSES ECO_SLEW_MARGIN
 
 # ------------------------------------------------------------------
 # Stage rules
@@ -249,7 +250,7 @@ define eco_pass
 	@key=$$($(call hash_files,$(RESULTS_DIR)/$(2) $(SDC_FILE) $(RCX_RULES) $(PNR_SCRIPTS)/eco.tcl \
 	  $(PNR_SCRIPTS)/eco_extract.tcl \
 	  $(PNR_SCRIPTS)/report.tcl $(PNR_COMMON),$(1) $(ECO_HOLD_MARGIN) \
-	  $(ECO_SETUP_PASSES) $(ECO_SLEW_MARGIN) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(ECO_SETUP_MARGIN) $(ECO_SETUP_PASSES) $(ECO_SLEW_MARGIN) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
 	  $(ROUTE_END_ITERATION))); \
 	if $(call up_to_date,$@,$$key); then echo "eco $(1): up to date ($$key)"; exit 0; fi; \
 	rm -f $@.key; echo "eco $(1): running (log $(LOG_DIR)/eco_$(1).log)"; start=$$(date +%s); \

@@ -12,8 +12,8 @@
 #          hold is repaired in shift.
 #   func   slew and capacitance (repair_design, then the nets that the
 #          extracted wires put over a limit, with ECO_SLEW_MARGIN percent),
-#          then hold, repaired in func; setup repair is bounded to
-#          ECO_SETUP_PASSES rounds.
+#          then setup with ECO_SETUP_MARGIN ps, bounded to
+#          ECO_SETUP_PASSES passes, then hold, repaired in func.
 #
 # Cells that were placed stay locked while the new ones are legalized.
 # Every net whose pins, cells or cell masters changed loses its wires and
@@ -25,7 +25,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
 require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN ECO_SLEW_MARGIN
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
+  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
 
 set eco_mode $::env(ECO_MODE)
 if {$eco_mode ni {func shift}} {
@@ -233,10 +233,15 @@ if {$eco_mode eq "shift"} {
 } else {
   repair_design
   repair_routed_electrical $::env(ECO_SLEW_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  if {[info exists ::env(ECO_SETUP_PASSES)] && $::env(ECO_SETUP_PASSES) > 0} {
-    repair_timing -setup -max_passes $::env(ECO_SETUP_PASSES)
+
+  # Setup comes before hold, so that the hold repair guards the setup it
+  # reaches. Buffer removal would take out hold buffers of the earlier
+  # stages, and cloning would move more wires than the few paths need.
+  if {$::env(ECO_SETUP_PASSES) > 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES) \
+      -skip_buffer_removal -skip_gate_cloning
   }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
 # ------------------------------------------------------------------
