@@ -101,3 +101,73 @@ reason = "each raw reset enters only the first stage of its clock's two-flop res
 # a feed over every M7 strap would hide the spreading drop between bumps.
 [power]
 mode = "func"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# The views kept in views/ must equal the ones that make views has just
+# built from the final database (make views-update copies them).
+
+[[rebuilt]]
+committed = "views/mvbf_slice.lef"
+built     = "build/mvbf_slice/views/mvbf_slice.lef"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_bumps.csv"
+built     = "build/mvbf_slice/views/mvbf_slice_bumps.csv"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func.sdc"
+built     = "build/mvbf_slice/views/mvbf_slice_func.sdc"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func_ss.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func_ss_min.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_func_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func_tt.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_func_tt.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func_tt_min.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_func_tt_min.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func_ff.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_func_ff_min.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_func_ff_min.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift.sdc"
+built     = "build/mvbf_slice/views/mvbf_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift_ss.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift_ss_min.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_shift_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift_tt.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_shift_tt.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift_tt_min.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_shift_tt_min.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift_ff.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/mvbf_slice_shift_ff_min.lib"
+built     = "build/mvbf_slice/views/mvbf_slice_shift_ff_min.lib"
