@@ -447,6 +447,15 @@ and 8 ps hold uncertainty, 5% derates early and late on cells and nets, and
 per stage. Bank read data is registered at the macro, and the transfer from a
 bank to the corner gets its own register stage.
 
+The SRAM clock pins are clocked ahead of the flops on purpose. The macro's
+inputs need 50 ps of hold at every corner, whatever their slew, while the
+paths into them and the read data out of them have setup to spare. The
+SRAM clock pins leave the tree before it is built and get drivers of their
+own that aim 50 ps ahead of the mean flop arrival at SS, so their inputs
+meet hold without padding. In run full-2 they lead the flop mean by 22 to
+76 ps at SS, the macro inputs keep +25.6 ps of hold at FF and +153.9 ps of
+setup at SS, and the read data reaches its register with +831.7 ps at SS.
+
 The test inputs and the scan outputs take 40% of the core period from the
 mean ``core_clk`` arrival in both modes. The register port counts from
 ``cfg_clk`` in ``func`` and from ``core_clk`` in ``shift``, where its flops

@@ -391,8 +391,10 @@ endef
 ir-estimate: $(RESULTS_DIR)/3_place.odb
 	$(call ir_estimate,3_place.odb,ir_estimate)
 
+# The VDD map of the final database is the README's drop map
 ir-final: $(RESULTS_DIR)/6_final.odb
 	$(call ir_estimate,6_final.odb,ir_final)
+	@cp $(RESULTS_DIR)/ir/6_final/map_VDD.png doc/ir_map_vdd.png
 
 layout-metrics: $(RESULTS_DIR)/6_final.odb
 	LAYOUT_DB=6_final.odb $(OPENROAD) -no_init -no_splash -exit scripts/layout_metrics.tcl
