@@ -262,15 +262,16 @@ hand-off views are written from. They are renewed with each run.
 ===================================  ==========================================  ======
 Figure                               Value                                       Run
 ===================================  ==========================================  ======
-Power on the workload run, TT        81.5 mW, of which 43.9 mW SRAM              eco-2
-Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.24% (8.7 mV)     eco-2
-Static drop, estimate                VDD 1.76%, VSS 1.65%                        eco-2
-Strap track share M6 / M7            13.1% / 22.1% over the L                    eco-2
-SLVT share                           24.3% of 134,780 logic cells                eco-2
-Utilization                          55.3% over the L                            eco-2
-Worst setup / hold slack             +15.1 ps (SS, func) / +8.0 ps               eco-2
-Worst slew                           309.4 ps against 320 ps                     eco-2
-Scan chains                          8 chains of 1,707 to 1,708 flops            eco-2
+Power on the workload run, TT        83.7 mW, of which 43.9 mW SRAM              full-2
+Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.25% (8.7 mV)     full-2
+Static drop, estimate                VDD 1.86%, VSS 1.71%                        full-2
+Strap track share M6 / M7            13.1% / 22.1% over the L                    full-2
+SLVT share                           26.3% of 122,459 logic cells                full-2
+Utilization                          54.1% over the L                            full-2
+Worst setup / hold slack             +17.6 ps (SS, func) / +6.5 ps (FF)          full-2
+Worst slew                           301.6 ps against 320 ps                     full-2
+core_clk insertion at SS / TT / FF   543.5 / 409.5 / 334.0 ps at the flop mean   full-2
+Scan chains                          8 chains of 1,707 to 1,708 flops            full-2
 ===================================  ==========================================  ======
 
 7 Hand-off Views
@@ -282,6 +283,8 @@ Scan chains                          8 chains of 1,707 to 1,708 flops           
 ``make views`` writes every view from the final database into
 ``build/mvbf_slice/views/``, and ``make views-update`` copies the abstract,
 the timing models, the constraints and the bump feed points into ``views/``.
+Sign-off compares each committed view with the one just built. The views
+in ``views/`` come from run full-2.
 The layout, netlists, parasitics and chain list are taken from the build
 folder. The table gives each view and how it is read.
 
@@ -396,10 +399,10 @@ Cell count              107,581 logic cells at synthesis (run synth-6) against t
                         specification's planned size of about 52,000. The limit of 104,000
                         is met, and the outline is sized for the real count.
 DRC                     Sign-off runs the deck on a sample of 143 of the die's 714 windows
-                        (run eco-2). The kit has no antenna rules, so antennas are not
+                        (run full-2). The kit has no antenna rules, so antennas are not
                         checked.
 RTL equivalence         4 of 42,237 compare points rest on 20,000 cycles of random
-                        simulation, not on a proof (run eco-2).
+                        simulation, not on a proof (run full-2).
 Power                   The activity comes from a simulation without cell delays, so
                         glitch power is left out of the power and the drop.
 SRAM                    The SRAM has a typical view only. Its timing carries a 10% derate
@@ -417,5 +420,10 @@ Shift models            The ``shift`` models have no arcs for ports whose regist
                         outputs), because OpenSTA passes no clock through a gate whose
                         test enable is held high.
 Scan capture            Not a signed-off mode (section 2.1).
+Timing model check      On the views of run full-2 one port of 392 in ``func`` at SS is
+                        outside the check's tolerance: the model gives ``cfg_rdata[19]``
+                        a clock-to-output 5.8 ps slower than the flat layout, so a
+                        parent's setup at that pin is pessimistic by that much. Every
+                        other port is within 3 ps + 2% of its path delay.
 Margins                 Setup, hold and slew margins are thin (section 6).
 ======================  ===================================================================

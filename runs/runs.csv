@@ -25,3 +25,10 @@ eco-1,7403a8b,eco func,4,107581,,7.8,0,10.0,,0,69718,flow view in func: 1 slew b
 eco-1,7403a8b,sign-off,4,107581,,15.1,0,8.0,,0,69718,all timing met in both modes; electrical open (353 ps slew at 46 scan-enable pins); verdict FAIL from a stale slack row
 eco-2,054e2ef,eco func,4,107581,,7.8,0,10.0,,0,69718,func pass again on eco-1's shift pass: 1 slew buffer; net18173 repaired on extracted wires (driver resized; 2 buffers); 275 hold buffers; 556 nets rerouted to 0 violations in 2786 s
 eco-2,054e2ef,sign-off,4,107581,17678,15.1,0,8.0,,0,69718,SIGNOFF PASS (28 checks); worst slew 309.4 ps of 320; 134780 logic cells in the layout
+full-2,6b48daa,placement,4,107581,,41.0,,,,,69718,clean run from synthesis; ideal clocks; 354 ties one a load; scan_en and test_mode trees at 30% margin
+full-2,6b48daa,tree repair,4,107581,,0.0,,-0.5,,,69718,each mode a session; 4464 hold buffers in shift; 17 setup and 4 hold buffers in func
+full-2,6b48daa,global route,4,107581,,-1.3,,10.1,0,,69718,139 hold buffers in shift; 86 setup and 34 hold buffers in func
+full-2,6b48daa,detailed route,4,107581,,,,,,0,69718,0 violations in 2522 s
+full-2,6b48daa,eco shift,4,107581,,,,,,0,69718,60 hold buffers; 0 ties; 120 nets plus 281 for pin access rerouted to 0 violations in 2869 s
+full-2,96cda6a,eco func,4,107581,,8.7,0,14.7,,0,69718,from -10.4 ps: 18 cells resized for setup; 4 slew buffers; 14 hold buffers; 90 nets plus 279 for pin access; 3359 s; slacks from the final extraction at SS
+full-2,7085293,sign-off,4,107581,17060,17.6,0,6.5,,0,69718,SIGNOFF PASS (28 checks); own checks 5 of 6 (timing model one port over tolerance); 4715 hold buffers; spread 70.9 ps at SS; worst slew 301.6 ps of 320; 122459 logic cells in the layout; 83.7 mW
