@@ -89,16 +89,6 @@ foreach net {VDD VSS} type {primary_power primary_ground} {
     error "views_timing: supply pin $net not found once in the model"
   }
 }
-# write_timing_model puts the extracted wire of each output's port net on
-# the pin as capacitance, while its delay tables already drive that wire,
-# so a parent would load the output with it twice (5.8 ps on cfg_rdata[19]
-# at SS in the timing model check). Output pins carry no capacitance.
-set outputs [regexp -all {\n      direction : output;} $text]
-set found [regsub -all {(\n      direction : output;\n      capacitance : )[0-9.]+;} $text {\10.0000;} text]
-if {!$outputs || $found != $outputs} {
-  error "views_timing: $found output pin capacitances found for $outputs output pins"
-}
-
 if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} {
   error "views_timing: the model has no nominal voltage"
 }
