@@ -564,10 +564,17 @@ Three were within 3 ps + 2% everywhere; in func at SS one port was not::
     against 199.9 ps, slack 9764.2 against 9772.5 ps, tolerance 7.0 ps
 
 The model is the slower of the two there, so a parent's setup stays safe.
-Its load at that pin reads 1.98 fF against 0.52 fF in the flat timing,
-while the neighbouring ports read under 1 fF in both; why the model's pin
-carries more load has not been found. ``make signoff`` therefore ended with
-an error although sign-off passed.
+Its load at that pin reads 1.98 fF against 0.52 fF in the flat timing:
+write_timing_model puts the extracted wire of each output's port net on
+the pin as capacitance (1.45 fF on ``cfg_rdata[19]``). A trial with every
+output pin's capacitance set to zero (commits e862099 and 4ebc49b, views
+rebuilt on the same database) made the check worse: seven ``cfg_rdata``
+outputs then read up to 10.1 ps fast in func at SS, which would be
+optimistic for a parent. The tables therefore carry only part of the
+wire, and the capacitance was restored (08d91d6). The six models were
+then built again from the same database and equal the committed views
+byte for byte (``signoff run --only rebuilt``, 16 of 16). ``make signoff`` ended with an error
+although sign-off passed.
 
 8 Open
 ======

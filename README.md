@@ -139,9 +139,10 @@ the Python packages.
   `cfg_rdata[19]` clock-to-output in func at SS reads 205.7 ps on the
   model against 199.9 ps on the flat layout, and the slacks differ by
   8.3 ps against a tolerance of 7.0 ps. The model is the slower of the
-  two, so a parent's setup stays safe, and its load at that pin reads
-  1.98 fF against 0.52 fF flat. The cause is not found, so `make signoff`
-  ends with one own check failed.
+  two, so a parent's setup stays safe. write_timing_model puts the port
+  net's wire on each output pin as capacitance (1.45 fF there), and a
+  trial without it left seven outputs up to 10 ps fast, so it stays.
+  `make signoff` ends with one own check failed.
 - Release 1.0 is not made: it needs a clean run at one commit with the
   views of this flow already committed, then `signoff run --release` and
   the tag (the record of run full-2, section 8).
