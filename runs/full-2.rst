@@ -573,7 +573,13 @@ outputs then read up to 10.1 ps fast in func at SS, which would be
 optimistic for a parent. The tables therefore carry only part of the
 wire, and the capacitance was restored (08d91d6). The six models were
 then built again from the same database and equal the committed views
-byte for byte (``signoff run --only rebuilt``, 16 of 16). ``make signoff`` ended with an error
+byte for byte (``signoff run --only rebuilt``, 16 of 16).
+
+``make timing-model-selftest`` on the same views caught each of its seven
+planted faults for the expected reason (a removed arc, a moved delay, a
+removed port, a cut-off file, a missing file, a late table in the early
+copy and a missing early copy). It fails as a whole, because its unplanted
+case is the func SS model with the same ``cfg_rdata[19]`` miss. ``make signoff`` ended with an error
 although sign-off passed.
 
 8 Open

@@ -62,7 +62,7 @@ figure, with the run and commit that made it.
 | Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | full-2, 7085293 |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 301.6 ps (limit 320), worst load 19.26 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-2, 7085293 |
-| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes | full-2, 7085293 |
+| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes 1,567 of 1,568 port checks (`cfg_rdata[19]` 5.8 ps slow on the model, a miss) | full-2, 7085293 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, pending list empty; own checks 5 of 6 passed (`timing-model` failed on one port, see below) | full-2, 7085293 |
 
 ## Hand-off views
@@ -85,8 +85,11 @@ section 7, say how each view is read.
 | Scan chain order with `scan_in` and `scan_out` of each chain | `mvbf_slice_scan.txt` | built only |
 
 The Liberty models are checked against the flat netlist and its SPEF by
-`make timing-model` (an own check of `make signoff`), which fails on a
-model with a removed arc or a changed delay (`make timing-model-selftest`).
+`make timing-model` (an own check of `make signoff`). On full-2's views
+`make timing-model-selftest` caught each of its seven planted faults (a
+removed arc, a moved delay, a removed port and broken or missing files),
+and fails as a whole only on its unplanted case, the func SS model with
+the `cfg_rdata[19]` miss listed below.
 
 ## Build and test
 
