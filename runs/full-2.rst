@@ -589,7 +589,10 @@ although sign-off passed.
   already committed, so that ``rebuilt`` compares views that the run made
   on its own; then ``signoff run --release`` on its build, the record
   runs/release-1.0.rst and the tag. Full-2 does not qualify, because its
-  ECO func pass changed during the run.
+  ECO func pass changed during the run. Detailed routing came out slightly
+  different on another machine (section 1), so the release run may not
+  reproduce these views byte for byte; the models of one database do
+  reproduce (section 7).
 * The timing model check's one port (section 7).
 * Hold buffers and spread (sections 4.1 and 4.2): the repair stages should
   read the clock wires on the tree's layer, and the trim should judge the
