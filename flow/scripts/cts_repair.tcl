@@ -4,13 +4,19 @@
 
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
-require_env {HOLD_MARGIN SETUP_MARGIN STAGE_INPUT STAGE_OUTPUT}
+require_env {HOLD_MARGIN SETUP_MARGIN STAGE_INPUT STAGE_OUTPUT CTS_WIRE_LAYER}
 
 # The SDC counts port budgets from the mean register arrival, so it is
 # read again once the tree exists.
 set mode [stage_mode]
 load_stage $::env(STAGE_INPUT)
 read_mode_constraints
+
+# Clock wires on the layer the tree was built for. The platform's clock
+# estimate (51 ohm/um against 19 on M5) spread the flops over 86 ps at FF,
+# where the routed tree spreads over 35 ps, and hold repair padded the
+# difference.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 puts "cts_repair $mode: before"
 report_worst_slack -max -digits 1
