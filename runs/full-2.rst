@@ -201,11 +201,33 @@ clock nets were repaired and the tree was legalized, and the clock report
 does not bear it out.
 
 What limits the count is therefore the spread between clock-gate subtrees
-that the repair sees at FF, not the scan order. Two steps follow from it,
-neither of which is in this run: time the repair stages with the clock
-wires of the layer that the tree was built for, and trim the subtrees
-against their arrivals at FF as well as SS, since cell-dominated branches
-speed up more than wire-dominated ones from SS to FF.
+that the repair sees at FF, not the scan order, and most of that spread is
+the estimate's: the routed tree spreads over 35.3 ps at FF (section 4.2),
+close to the M5 estimate's 38.6 ps. With the clock wires on M5,
+``make hold-links`` finds 1,375 data and 271 scan inputs under the margin
+at FF, the worst at -27.7 ps and the clocks parting by at most 18.7 ps.
+
+Trial run grt-m5 (commit cd6b805) repeated the tree repair and global
+route on full-2's tree with the repair reading the clock wires on M5. Its
+figures against full-2's:
+
+=========================  ==========  ==========
+Stage                      full-2      grt-m5
+=========================  ==========  ==========
+Tree repair shift, hold    4,464       1,725
+Tree repair func, hold     4           0
+Global route shift, hold   139         404
+Global route func, hold    34          64
+Hold buffers, total        4,641       2,193
+Func setup after global    -1.3 ps     -1.6 ps
+route
+Hold after global route    +10.1 ps    +10.0 ps
+Overflow                   0           0
+=========================  ==========  ==========
+
+Global route, which reads its own clock wires, takes back part of the
+difference, and the total through global route falls by 53%. Full-2 did
+not run with this change; the next clean run does.
 
 4.2 Clock spread and the SRAM clock pins
 ----------------------------------------
@@ -594,9 +616,10 @@ although sign-off passed.
   reproduce these views byte for byte; the models of one database do
   reproduce (section 7).
 * The timing model check's one port (section 7).
-* Hold buffers and spread (sections 4.1 and 4.2): the repair stages should
-  read the clock wires on the tree's layer, and the trim should judge the
-  clock-gate subtrees at FF as well as SS.
+* Hold buffers and spread (sections 4.1 and 4.2): the tree repair now reads
+  the clock wires on the tree's layer (cd6b805, 2,193 hold buffers through
+  global route in trial grt-m5); the trim should also judge the clock-gate
+  subtrees at FF as well as SS.
 * Margins: the worst hold is +6.5 ps at FF against +8.0 ps in eco-2. The
   ECO func pass judged setup on placement estimates for the nets it
   changed and reached +15.5 ps there; the flow's final extraction reads

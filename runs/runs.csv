@@ -32,3 +32,4 @@ full-2,6b48daa,detailed route,4,107581,,,,,,0,69718,0 violations in 2522 s
 full-2,6b48daa,eco shift,4,107581,,,,,,0,69718,60 hold buffers; 0 ties; 120 nets plus 281 for pin access rerouted to 0 violations in 2869 s
 full-2,96cda6a,eco func,4,107581,,8.7,0,14.7,,0,69718,from -10.4 ps: 18 cells resized for setup; 4 slew buffers; 14 hold buffers; 90 nets plus 279 for pin access; 3359 s; slacks from the final extraction at SS
 full-2,7085293,sign-off,4,107581,17060,17.6,0,6.5,,0,69718,SIGNOFF PASS (28 checks); own checks 5 of 6 (timing model one port over tolerance); 4715 hold buffers; spread 70.9 ps at SS; worst slew 301.6 ps of 320; 122459 logic cells in the layout; 83.7 mW
+grt-m5,cd6b805,global route,4,107581,,-1.6,,10.0,0,,69718,trial on full-2's tree: tree repair reads clock wires on M5; 1725 hold buffers at tree repair; 404 and 64 at global route; 2193 in all against 4641

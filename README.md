@@ -154,6 +154,10 @@ the Python packages.
   tree repair, on data and scan inputs between registers of different
   clock-gate subtrees, whose clocks part by up to 67 ps at FF on the
   repair's clock wire estimate (the record of run full-2, section 4.1).
+  With the repair reading the clock wires on the tree's layer (commit
+  cd6b805, after full-2), trial run grt-m5 needed 2,193 hold buffers
+  through global route against full-2's 4,641; no run has yet taken that
+  change to sign-off.
 - core_clk spread at the flops: 70.9 ps at SS (47.8 TT, 35.3 FF) on the
   routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps.
 - Margins are thinner than in eco-2: setup +8.7 ps in the flow's final view (+17.6 ps in sign-off) at SS against
