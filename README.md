@@ -29,6 +29,10 @@ commit 96cda6a, and its sign-off ran at commit 7085293, which adds the
 committed views. Every figure below comes from
 full-2 unless the table names another run.
 
+The flow at HEAD differs from full-2's in one stage: the tree repair reads
+the clock wires on the tree's layer (commit cd6b805), so `make signoff` at
+HEAD rebuilds from the tree repair on and has not yet been run to sign-off.
+
 Release 1.0 is not made yet. Full-2 cannot serve as the release run: its
 ECO func pass was changed and rerun during the run (setup repair, commit
 96cda6a), and the committed views were written from its own database. The
