@@ -119,8 +119,12 @@ FILL_CELLS        ?= $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
 RCX_RULES         ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO on the routed database (margins in ps, ECO_SLEW_MARGIN in percent of
-# the limits)
-ECO_HOLD_MARGIN   ?= 10
+# the limits). The hold repair judges the nets it does not touch on the
+# previous extraction; in run full-2 the final extraction then read 3.7 ps
+# less than the ECO's own figure at its end (10.0 -> 6.3 ps at FF, after the
+# DRT-1231 reroute of about 280 nets). A margin of 13 keeps the final hold
+# above the +8.0 ps that the closure keeps.
+ECO_HOLD_MARGIN   ?= 13
 ECO_SETUP_MARGIN  ?= 15
 ECO_SETUP_PASSES  ?= 100
 ECO_SLEW_MARGIN   ?= 30
