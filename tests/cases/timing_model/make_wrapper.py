@@ -76,28 +76,107 @@ def port_clock(mode, name, bit):
     return "core_clk"
 
 
-def port_wire_caps(spef):
-    """Total capacitance (fF) of each port's net in a SPEF, by its *P entry."""
-    caps = {}
+def read_port_nets(spef):
+    """Header lines, name map, total capacitance (fF) of each port's net by
+    its *P entry, and the lines of each port's net."""
+    header, names, caps, nets = [], {}, {}, {}
     scale = None
-    net_cap = None
-    in_connections = False
+    section = "header"
+    lines = []
     with open(spef) as handle:
         for line in handle:
-            if line.startswith("*C_UNIT"):
-                value, unit = line.split()[1:3]
-                scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+            if line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*PORTS"):
+                section = "ports"
             elif line.startswith("*D_NET"):
-                net_cap = float(line.split()[2])
-            elif line.startswith("*CONN"):
-                in_connections = True
-            elif in_connections and line.startswith("*P "):
-                caps[line.split()[1].replace("\\", "")] = net_cap
-            elif line.startswith("*CAP") or line.startswith("*END"):
-                in_connections = False
+                section = "net"
+                lines = [line]
+            elif section == "header":
+                if line.startswith("*C_UNIT"):
+                    value, unit = line.split()[1:3]
+                    scale = float(value) * {"PF": 1e3, "FF": 1.0}[unit.upper()]
+                header.append(line)
+            elif section == "map" and line.startswith("*"):
+                key, name = line.split(None, 1)
+                names[key] = name.strip()
+            elif section == "net":
+                lines.append(line)
+                if line.startswith("*END"):
+                    ports = [entry.split() for entry in lines if entry.startswith("*P ")]
+                    for _, port, direction, *_ in ports:
+                        port = port.replace("\\", "")
+                        if direction == "O" and len(ports) > 1:
+                            raise ValueError(f"{spef}: output {port} shares its net with another port")
+                        caps[port] = float(lines[0].split()[2])
+                        nets[port] = (direction, lines)
+                    section = "between"
     if scale is None:
         raise ValueError(f"{spef}: no *C_UNIT")
-    return {port: cap * scale for port, cap in caps.items()}
+    return header, names, {port: cap * scale for port, cap in caps.items()}, nets
+
+
+def top_net(port, lines, names):
+    """One output port net of the slice as a net of the wrapper, with the
+    capture pin in place of the port node."""
+    net_id = lines[0].split()[1]
+    capture = instance_name("capture", port) + ":D"
+    pins = {}
+    for line in lines:
+        if line.startswith("*I "):
+            instance, pin = line.split()[1].rsplit(":", 1)
+            pins[line.split()[1]] = f"u_slice/{names.get(instance, instance)}:{pin}"
+
+    def node(name):
+        if name.replace("\\", "") == port:
+            return capture
+        if name in pins:
+            return pins[name]
+        if name.startswith(net_id + ":"):
+            return port + name[len(net_id):]
+        return None
+
+    # Coupling capacitors are grounded on this net's side, as the timer
+    # does by default (factor 1) when it reads the block's SPEF.
+    caps, resistors = {}, []
+    section = None
+    for line in lines[1:]:
+        fields = line.split()
+        if line.startswith("*"):
+            section = fields[0]
+        elif section == "*CAP" and len(fields) in (3, 4):
+            ends = [node(name) for name in fields[1:-1]]
+            if not any(ends):
+                raise ValueError(f"port net {port}: capacitor {fields[0]} off the net")
+            for end in ends:
+                if end:
+                    caps[end] = caps.get(end, 0.0) + float(fields[-1])
+        elif section == "*RES" and len(fields) == 4:
+            ends = [node(name) for name in fields[1:3]]
+            if not all(ends):
+                raise ValueError(f"port net {port}: resistor {fields[0]} off the net")
+            resistors.append((*ends, fields[3]))
+    if capture not in caps and not any(capture in resistor for resistor in resistors):
+        raise ValueError(f"port net {port}: no port node")
+
+    text = [f"*D_NET {port} {lines[0].split()[2]}", "*CONN"]
+    text += [f"*I {pins[line.split()[1]]} {' '.join(line.split()[2:])}" for line in lines if line.startswith("*I ")]
+    text += [f"*I {capture} I *D {FLOP}", "*CAP"]
+    text += [f"{number} {end} {cap:.6g}" for number, (end, cap) in enumerate(caps.items(), 1)]
+    text += ["*RES"]
+    text += [f"{number} {first} {second} {ohms}" for number, (first, second, ohms) in enumerate(resistors, 1)]
+    return "\n".join(text + ["*END", ""])
+
+
+def write_spef(path, header, names, nets):
+    text = [line.replace(f'*DESIGN "{TOP}"', f'*DESIGN "{WRAPPER}"') for line in header]
+    count = 0
+    for port, (direction, lines) in nets.items():
+        if direction == "O":
+            text.append(top_net(port, lines, names) + "\n")
+            count += 1
+    Path(path).write_text("".join(text))
+    return count
 
 
 def write(ports, mode, verilog, table, caps):
@@ -151,10 +230,12 @@ def main():
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--ports", required=True)
     parser.add_argument("--spef", required=True)
+    parser.add_argument("--wrapper-spef", required=True)
     args = parser.parse_args()
     try:
         ports = read_ports(args.netlist)
-        caps = port_wire_caps(args.spef)
+        header, spef_names, caps, nets = read_port_nets(args.spef)
+        outputs = write_spef(args.wrapper_spef, header, spef_names, nets)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"make_wrapper: {error}", file=sys.stderr)
         return 1
@@ -167,7 +248,7 @@ def main():
     unextracted = sorted(bit for name, _, msb, lsb in ports if name not in CLOCKS
                          for bit in bits(name, msb, lsb) if bit not in caps)
     print(f"make_wrapper: {args.mode}: {count} port bits registered, "
-          f"{count - len(unextracted)} with a port net in the SPEF")
+          f"{count - len(unextracted)} with a port net in the SPEF, {outputs} output nets for the wrapper")
     if unextracted:
         print(f"make_wrapper: no port net in the SPEF for {' '.join(unextracted)}")
     return 0

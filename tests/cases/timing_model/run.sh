@@ -98,6 +98,7 @@ mkdir -p "$OUT/$RUN"
 for mode in $MODES; do
     "$PYTHON" "$HERE/make_wrapper.py" --netlist "$NETLIST" --spef "$SPEF" --mode "$mode" \
         --verilog "$OUT/$RUN/wrapper_$mode.v" --ports "$OUT/$RUN/ports_$mode.tsv" \
+        --wrapper-spef "$OUT/$RUN/wrapper_$mode.spef" \
         || fail "no wrapper for mode $mode"
 done
 
@@ -107,7 +108,7 @@ time_wrapper() {
     rm -f "$4"
     TM_VIEW=$1 TM_MODE=$3 TM_LIBS="$(kit_libs "$2")" TM_WRAPPER=$OUT/$RUN/wrapper_$3.v \
         TM_PORTS=$OUT/$RUN/ports_$3.tsv TM_RESULT=$4 TM_MODEL_LIB=${5:-} TM_MODEL_MIN_LIB=${6:-} \
-        TM_NETLIST=$NETLIST TM_SPEF=$SPEF \
+        TM_NETLIST=$NETLIST TM_SPEF=$SPEF TM_WRAPPER_SPEF=$OUT/$RUN/wrapper_$3.spef \
         timeout "$STA_TIMEOUT" "$STA" -no_init -no_splash -threads "$THREADS" -exit \
         "$HERE/time_wrapper.tcl" > "$log" 2>&1
     local status=$?
@@ -126,7 +127,7 @@ time_wrapper() {
 # and script it came from are unchanged.
 flat_key() {
     { stat -c '%n %s %Y' "$NETLIST" "$SPEF" $(kit_libs "$1")
-      cat "$OUT/$RUN/wrapper_$2.v" "$OUT/$RUN/ports_$2.tsv" "$HERE/time_wrapper.tcl"; } \
+      cat "$OUT/$RUN/wrapper_$2.v" "$OUT/$RUN/wrapper_$2.spef" "$OUT/$RUN/ports_$2.tsv" "$HERE/time_wrapper.tcl"; } \
         | sha1sum | cut -c1-16
 }
 

@@ -60,9 +60,32 @@ foreach port [concat {core_clk cfg_clk} [lmap row $rows {lindex $row 0}]] {
   }
 }
 
+# The block's SPEF read into the instance leaves the capture pin off each
+# output port net, and the timer then uses some of these nets and drops
+# others to bare pin loads. The output port nets are therefore read again
+# as wrapper nets, with the capture pin at the port node, and each must
+# carry its whole extracted wire.
 if {$view eq "flat"} {
+  require_env {TM_WRAPPER_SPEF}
   read_spef -path u_slice [require_file $::env(TM_SPEF)]
+  read_spef [require_file $::env(TM_WRAPPER_SPEF)]
   report_parasitic_annotation -report_unannotated
+  foreach row $rows {
+    lassign $row port direction clock flop driver held wire
+    if {$direction ne "output" || $wire eq "-"} continue
+    sta::redirect_string_begin
+    report_net -digits 4 $port
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+      error "time_wrapper: no wire capacitance reported on output net $port"
+    }
+    if {$high eq ""} {
+      set high $low
+    }
+    if {abs($low - $wire) > 0.001 || abs($high - $wire) > 0.001} {
+      error "time_wrapper: output net $port carries $low-$high fF of wire, its port net $wire fF"
+    }
+  }
 }
 
 # ------------------------------------------------------------------
