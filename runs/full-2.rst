@@ -604,6 +604,17 @@ copy and a missing early copy). It fails as a whole, because its unplanted
 case is the func SS model with the same ``cfg_rdata[19]`` miss. ``make signoff`` ended with an error
 although sign-off passed.
 
+The reading above was wrong about the cause, as found after this run on the
+same views. The model is right, and the flat reference was short: read
+into the slice instance alone, the block's SPEF left the capture pin off
+each output port net, and OpenSTA then timed some of these nets as bare
+pin loads (``cfg_rdata[19]`` with 0.04 fF of its 1.45 fF of wire). The
+check now reads each output port net again as a wrapper net with the
+capture pin (commit bde5044) and stops if one lacks its extracted wire. On
+full-2's views it then passes every port at SS and FF, ``cfg_rdata[19]``
+at 205.4 ps flat against 205.7 ps on the model, and the worst agreement is
+0.64 of the tolerance (``cfg_wdata[1]``, setup in func at SS).
+
 8 Open
 ======
 
