@@ -25,7 +25,8 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
 require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN ECO_SLEW_MARGIN
-  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
+  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION
+  ECO_ROUTE_FIRST_ITERATION ECO_ROUTE_CLEANUPS}
 
 set eco_mode $::env(ECO_MODE)
 if {$eco_mode ni {func shift}} {
@@ -368,6 +369,29 @@ proc route_eco {route_args} {
 }
 set ::eco_access_nets {}
 
+# Nets named by the markers of a router report
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set violations [regexp -all -line {^violation type:} $text]
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend names $name
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: the route report names net $name, which is not found"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return [list $violations $nets]
+}
+
 if {[llength $changed]} {
   foreach net $changed {
     set wire [$net getWire]
@@ -379,11 +403,40 @@ if {[llength $changed]} {
   global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_$eco_mode.rpt]
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set drc_report [file join $report_dir route_drc_eco_$eco_mode.rpt]
   set route_args [list \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc [file join $report_dir route_drc_eco_$eco_mode.rpt] \
+    -output_drc $drc_report \
     -verbose 1]
-  route_eco $route_args
+
+  # Clean-up of violations against kept wires
+  # A new cell can land under the kept wires and vias of untouched nets,
+  # and the router leaves such violations standing (1,437 of them, from
+  # iteration 10 to 64, after 1,229 hold buffers). The first route
+  # therefore stops early, and the wires of every net that a marker names
+  # are destroyed and routed again.
+  route_eco [lreplace $route_args 1 1 $::env(ECO_ROUTE_FIRST_ITERATION)]
+  for {set cleanup 1} {1} {incr cleanup} {
+    lassign [marker_nets $drc_report] violations nets
+    puts "eco: $violations route violations on [llength $nets] nets"
+    if {!$violations} {
+      break
+    }
+    if {$cleanup > $::env(ECO_ROUTE_CLEANUPS)} {
+      error "eco: $violations route violations left after $::env(ECO_ROUTE_CLEANUPS) clean-ups"
+    }
+    puts "eco: clean-up $cleanup: rerouting the [llength $nets] nets of $violations violations"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    lappend ::eco_access_nets {*}[lmap net $nets {$net getName}]
+    route_eco $route_args
+  }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
