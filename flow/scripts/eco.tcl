@@ -25,8 +25,7 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
 require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN ECO_SLEW_MARGIN
-  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION
-  ECO_ROUTE_FIRST_ITERATION ECO_ROUTE_CLEANUPS}
+  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
 
 set eco_mode $::env(ECO_MODE)
 if {$eco_mode ni {func shift}} {
@@ -409,33 +408,27 @@ if {[llength $changed]} {
     -output_drc $drc_report \
     -verbose 1]
 
-  # Clean-up of violations against kept wires
-  # A new cell can land under the kept wires and vias of untouched nets,
-  # and the router leaves such violations standing (1,437 of them, from
-  # iteration 10 to 64, after 1,229 hold buffers). The first route
-  # therefore stops early, and the wires of every net that a marker names
-  # are destroyed and routed again.
-  route_eco [lreplace $route_args 1 1 $::env(ECO_ROUTE_FIRST_ITERATION)]
-  for {set cleanup 1} {1} {incr cleanup} {
-    lassign [marker_nets $drc_report] violations nets
-    puts "eco: $violations route violations on [llength $nets] nets"
-    if {!$violations} {
-      break
+  # Whole route on the guides
+  # Routing only the changed nets around the kept wires stopped with
+  # DRT-1231 and then left 1,437 violations standing (766 of them on the
+  # root nets of clock gates, which carry the tree's wider spacing), and
+  # rerouting the nets that the markers named left the same 1,437. Every
+  # wire is therefore destroyed, and the whole block is routed again on
+  # its guides, as the main detailed route does.
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
     }
-    if {$cleanup > $::env(ECO_ROUTE_CLEANUPS)} {
-      error "eco: $violations route violations left after $::env(ECO_ROUTE_CLEANUPS) clean-ups"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    puts "eco: clean-up $cleanup: rerouting the [llength $nets] nets of $violations violations"
-    global_route -start_incremental
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental
-    lappend ::eco_access_nets {*}[lmap net $nets {$net getName}]
-    route_eco $route_args
+  }
+  route_eco $route_args
+  lassign [marker_nets $drc_report] violations nets
+  puts "eco: $violations route violations on [llength $nets] nets"
+  if {$violations} {
+    error "eco: $violations route violations left"
   }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
