@@ -420,10 +420,10 @@ Shift models            The ``shift`` models have no arcs for ports whose regist
                         outputs), because OpenSTA passes no clock through a gate whose
                         test enable is held high.
 Scan capture            Not a signed-off mode (section 2.1).
-Timing model check      On the views of run full-2 one port of 392 in ``func`` at SS is
-                        outside the check's tolerance: the model gives ``cfg_rdata[19]``
-                        a clock-to-output 5.8 ps slower than the flat layout, so a
-                        parent's setup at that pin is pessimistic by that much. Every
-                        other port is within 3 ps + 2% of its path delay.
+Timing model check      On the views of run full-2 every port of the func and shift models
+                        at SS and FF is within the check's tolerance of 3 ps + 2% of the
+                        path delay (worst 0.64 of it). The tolerance admits optimistic
+                        errors of up to 2.6 ps of hold (``scan_in[7]``, func, SS) and
+                        2.3 ps of setup (``s_axis_tdata[2]``, shift, SS).
 Margins                 Setup, hold and slew margins are thin (section 6).
 ======================  ===================================================================

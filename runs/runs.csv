@@ -33,3 +33,6 @@ full-2,6b48daa,eco shift,4,107581,,,,,,0,69718,60 hold buffers; 0 ties; 120 nets
 full-2,96cda6a,eco func,4,107581,,8.7,0,14.7,,0,69718,from -10.4 ps: 18 cells resized for setup; 4 slew buffers; 14 hold buffers; 90 nets plus 279 for pin access; 3359 s; slacks from the final extraction at SS
 full-2,7085293,sign-off,4,107581,17060,17.6,0,6.5,,0,69718,SIGNOFF PASS (28 checks); own checks 5 of 6 (timing model one port over tolerance); 4715 hold buffers; spread 70.9 ps at SS; worst slew 301.6 ps of 320; 122459 logic cells in the layout; 83.7 mW
 grt-m5,cd6b805,global route,4,107581,,-1.6,,10.0,0,,69718,trial on full-2's tree: tree repair reads clock wires on M5; 1725 hold buffers at tree repair; 404 and 64 at global route; 2193 in all against 4641
+rel-1,189723f,detailed route,4,107581,,-1.6,,10.0,0,0,69718,release candidate from an empty build; 2193 hold buffers through global route (1725 tree repair; 404 and 64 global route); 2577 s at 12 threads
+rel-1,189723f,eco shift,4,107581,,,,,,1437,69718,1229 hold buffers at a 13 ps margin; route stuck at 1437 violations from iteration 10 to 64 after DRT-1231 and saved unchecked; 3356 s
+rel-1,aa4cc9b,eco shift,4,107581,,,,,,0,69718,the same 1229 hold buffers; whole block routed again on its guides; 68151 to 0 violations in ten iterations; 2913 s

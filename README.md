@@ -21,23 +21,31 @@ an empty build folder, and `make signoff` ended in
     SIGNOFF PASS mvbf_slice: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 (record of run full-2; `runs/signoff.csv` is written by its `--record`;
-`signoff/pending` is empty). Five of the six own checks passed; the timing
-model check failed on one port of 392 in func at SS (below), so `make
-signoff` itself ended with an error. The `lock` check was run again with
+`signoff/pending` is empty). Five of the six own checks passed there; the
+timing model check failed on one port of 392 in func at SS, so `make
+signoff` itself ended with an error. The fault was in the check's flat
+reference, not in the model (below): with the check of commit bde5044,
+full-2's views pass on every port. The `lock` check was run again with
 the locked limits in place and passed. The flow of full-2 is that of
 commit 96cda6a, and its sign-off ran at commit 7085293, which adds the
 committed views. Every figure below comes from
 full-2 unless the table names another run.
 
-The flow at HEAD differs from full-2's in one stage: the tree repair reads
-the clock wires on the tree's layer (commit cd6b805), so `make signoff` at
-HEAD rebuilds from the tree repair on and has not yet been run to sign-off.
+The flow at HEAD differs from full-2's from the tree repair on: the tree
+repair reads the clock wires on the tree's layer (commit cd6b805), the ECO
+passes repair hold to 13 ps instead of 10 (189723f), and each ECO pass
+routes the whole block again on its guides after its edits and fails on
+any violation left (aa4cc9b). No run has yet taken this flow to sign-off.
 
 Release 1.0 is not made yet. Full-2 cannot serve as the release run: its
 ECO func pass was changed and rerun during the run (setup repair, commit
-96cda6a), and the committed views were written from its own database. The
-release needs one more clean run at a single commit (the plan is in
-the record of run full-2, section 8).
+96cda6a), and the committed views were written from its own database.
+Run rel-1, the release candidate, started from an empty build folder and
+went through detailed routing with 2,193 hold buffers against full-2's
+4,641; its ECO shift pass then left 1,437 route violations standing, which
+the pass did not catch (the record of run rel-1, section 3). The pass now
+routes the whole block again and ended with 0 violations; the rest of
+rel-1 was still running at this commit.
 
 ## Targets
 
@@ -66,7 +74,7 @@ figure, with the run and commit that made it.
 | Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | full-2, 7085293 |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 301.6 ps (limit 320), worst load 19.26 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-2, 7085293 |
-| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes 1,567 of 1,568 port checks (`cfg_rdata[19]` 5.8 ps slow on the model, a miss) | full-2, 7085293 |
+| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.64 of its tolerance) with the check of bde5044; in full-2's own run of the older check one port failed | full-2, 7085293; check bde5044 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, pending list empty; own checks 5 of 6 passed (`timing-model` failed on one port, see below) | full-2, 7085293 |
 
 ## Hand-off views
@@ -142,17 +150,21 @@ the Python packages.
 
 ## Open and known weak
 
-- The own timing model check failed on one of its 1,568 port checks:
-  `cfg_rdata[19]` clock-to-output in func at SS reads 205.7 ps on the
-  model against 199.9 ps on the flat layout, and the slacks differ by
-  8.3 ps against a tolerance of 7.0 ps. The model is the slower of the
-  two, so a parent's setup stays safe. write_timing_model puts the port
-  net's wire on each output pin as capacitance (1.45 fF there), and a
-  trial without it left seven outputs up to 10 ps fast, so it stays.
-  `make signoff` ends with one own check failed.
-- Release 1.0 is not made: it needs a clean run at one commit with the
-  views of this flow already committed, then `signoff run --release` and
-  the tag (the record of run full-2, section 8).
+- The timing model check failed in full-2's `make signoff` on one of its
+  1,568 port checks (`cfg_rdata[19]`, func, SS). The cause was the check's
+  flat reference: the block's SPEF read into the wrapper's instance left
+  some output port nets without their wire (0.04 fF of 1.45 fF there).
+  The check now reads each output port net again with the capture pin and
+  stops if one lacks its wire (commit bde5044); on full-2's views it passes
+  every port, `cfg_rdata[19]` at 205.4 ps flat against 205.7 ps on the
+  model, and its self-test still catches all seven planted faults. No
+  `make signoff` has yet run with it.
+- Release 1.0 is not made: run rel-1 is its candidate (above), and the
+  views of its database still have to be committed before its sign-off,
+  `signoff run --release` and the tag.
+- Until commit 5cd8f13 an ECO pass saved its database without checking
+  the router's violation count; full-2's passes ended with 0, and rel-1's
+  shift pass did not.
 - Hold buffers: 4,715 in the final layout against 17,938 in eco-2, but the
   aim of under 3,000 is missed. Almost all of them (4,464) come from the
   tree repair, on data and scan inputs between registers of different
