@@ -104,3 +104,40 @@ In segment 3 the whole route fell from 68,151 violations to 0 in ten
 iterations, as the main detailed route does (67,822 to 0), met no
 DRT-1231, and the pass ended with 0 violations and 0 antenna violations
 in 2,913 s.
+
+4 ECO Func Pass
+===============
+
+The func pass read -0.3 ps of setup and +10.5 ps of hold on the shift
+pass's extraction. It added 5 slew buffers (4 nets), resized 54 cells for
+setup (52 threshold swaps, 2 upsized, 2 pin swaps) to +15.0 ps on its own
+view, and added 62 hold buffers (73 endpoints under 13 ps) to +13.0 ps;
+294 nets changed, and the whole block was routed again.
+
+=========================  ==========  ==========
+Hold buffers               full-2      rel-1
+=========================  ==========  ==========
+Tree repair                4,468       1,725
+Global route               173         468
+ECO shift                  60          1,229
+ECO func                   14          62
+Total                      4,715       3,484
+=========================  ==========  ==========
+
+The M5 clock wires in the tree repair take 2,448 buffers off the count
+through global route. The 13 ps ECO margin adds 1,169 in the shift pass
+over full-2's 60, so the total stays above the aim of 3,000.
+
+The route fell from 67,817 violations to 0 and the pass ended in 2,996 s.
+The final stage (fill, extraction, GDS) took 120 s, and ``make -j 3 views``
+built the views of the final database in 6 minutes.
+
+5 Not Run Yet
+=============
+
+At this commit the own checks, ``signoff run`` and ``signoff run
+--release`` of rel-1 had not run, and its views were not committed:
+``views/`` still holds full-2's, which its sign-off checked. Every stage
+of rel-1 through the views is saved with its key, so the next step is to
+commit rel-1's views and run ``make signoff SIGNOFF_ARGS=--record`` in the
+same build folder, which then runs only the own checks and sign-off.

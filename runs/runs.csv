@@ -36,3 +36,4 @@ grt-m5,cd6b805,global route,4,107581,,-1.6,,10.0,0,,69718,trial on full-2's tree
 rel-1,189723f,detailed route,4,107581,,-1.6,,10.0,0,0,69718,release candidate from an empty build; 2193 hold buffers through global route (1725 tree repair; 404 and 64 global route); 2577 s at 12 threads
 rel-1,189723f,eco shift,4,107581,,,,,,1437,69718,1229 hold buffers at a 13 ps margin; route stuck at 1437 violations from iteration 10 to 64 after DRT-1231 and saved unchecked; 3356 s
 rel-1,aa4cc9b,eco shift,4,107581,,,,,,0,69718,the same 1229 hold buffers; whole block routed again on its guides; 68151 to 0 violations in ten iterations; 2913 s
+rel-1,aa4cc9b,eco func,4,107581,,15.0,0,13.0,,0,69718,from -0.3 ps: 54 cells resized for setup; 5 slew buffers; 62 hold buffers; 294 nets; whole block routed again (67817 to 0); 2996 s; slacks on the ECO's own view; 3484 hold buffers in all

@@ -43,9 +43,9 @@ ECO func pass was changed and rerun during the run (setup repair, commit
 Run rel-1, the release candidate, started from an empty build folder and
 went through detailed routing with 2,193 hold buffers against full-2's
 4,641; its ECO shift pass then left 1,437 route violations standing, which
-the pass did not catch (the record of run rel-1, section 3). The pass now
-routes the whole block again and ended with 0 violations; the rest of
-rel-1 was still running at this commit.
+the pass did not catch (the record of run rel-1, section 3). The passes now
+route the whole block again, and both ended with 0 violations; rel-1 has
+reached its final database and views, and its sign-off has not run yet.
 
 ## Targets
 
