@@ -6,7 +6,7 @@
 # 6_final.odb at SS, clocks propagated. Times in ps, loads in fF.
 # Port budgets count from the clock arrival at the register nearest the
 # mean arrival of its clock. Reference pins and the mean at SS:
-#   core_clk  u_engine/g_slot[1].u_slot/g_loc[10].genblk1.g_complex.data[23]$_DFFE_PP_/CLK, mean 508.4 ps
+#   core_clk  u_engine/g_slot[1].u_slot/g_loc[10].genblk1.g_complex.data[23]$_DFFE_PP_/CLK, mean 509.6 ps
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
