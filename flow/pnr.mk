@@ -338,7 +338,8 @@ cell-kinds: $(RESULTS_DIR)/$(KINDS_DB)
 	  | grep -q 'cell_kinds: total' || { echo "cell-kinds: no count"; exit 1; }
 	@cat $(RESULTS_DIR)/reports/cell_kinds_$(basename $(KINDS_DB)).txt
 
-# Worst setup and hold paths of each mode and corner, one a session
+# Worst setup and hold paths of each mode and corner, one a session, and
+# the PATHS_COUNT worst of each over all path groups (reports/worst_paths.txt)
 PATHS_DB    ?= 6_final.odb
 PATHS_SPEF  ?= $(RESULTS_DIR)/6_final.spef
 PATHS_COUNT ?= 10
@@ -352,6 +353,8 @@ worst-paths: $(RESULTS_DIR)/$(PATHS_DB)
 	  grep -q '^worst_paths: hold' $(RESULTS_DIR)/reports/worst_paths_$${mode}_$$corner.rpt \
 	    || { echo "worst-paths: $$mode $$corner has no report"; exit 1; }; \
 	done; done
+	@python3 scripts/worst_paths_summary.py $(RESULTS_DIR)/reports $(PATHS_COUNT) \
+	  | tee $(RESULTS_DIR)/reports/worst_paths.txt
 
 # Scan and data inputs under the hold margin after the tree, by clock leaf
 # of the path's two registers, one corner a session

@@ -14,38 +14,35 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-Run full-2 took the frozen RTL (commit 4f4ae08) from synthesis through the
-clock tree, routing, the two ECO passes, GDS and the hand-off views in
-an empty build folder, and `make signoff` ended in
+Run rel-1 took the frozen RTL (commit 4f4ae08) from synthesis in an empty
+build folder through the clock tree, routing, the two ECO passes, GDS and
+the hand-off views; with its views committed (dab61bc), its sign-off ended
+in
 
-    SIGNOFF PASS mvbf_slice: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-(record of run full-2; `runs/signoff.csv` is written by its `--record`;
-`signoff/pending` is empty). Five of the six own checks passed there; the
-timing model check failed on one port of 392 in func at SS, so `make
-signoff` itself ended with an error. The fault was in the check's flat
-reference, not in the model (below): with the check of commit bde5044,
-full-2's views pass on every port. The `lock` check was run again with
-the locked limits in place and passed. The flow of full-2 is that of
-commit 96cda6a, and its sign-off ran at commit 7085293, which adds the
-committed views. Every figure below comes from
-full-2 unless the table names another run.
+and `signoff run --release` on the same build in
 
-The flow at HEAD differs from full-2's from the tree repair on: the tree
-repair reads the clock wires on the tree's layer (commit cd6b805), the ECO
-passes repair hold to 13 ps instead of 10 (189723f), and each ECO pass
-routes the whole block again on its guides after its edits and fails on
-any violation left (aa4cc9b). No run has yet taken this flow to sign-off.
+    SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Release 1.0 is not made yet. Full-2 cannot serve as the release run: its
-ECO func pass was changed and rerun during the run (setup repair, commit
-96cda6a), and the committed views were written from its own database.
-Run rel-1, the release candidate, started from an empty build folder and
-went through detailed routing with 2,193 hold buffers against full-2's
-4,641; its ECO shift pass then left 1,437 route violations standing, which
-the pass did not catch (the record of run rel-1, section 3). The passes now
-route the whole block again, and both ended with 0 violations; rel-1 has
-reached its final database and views, and its sign-off has not run yet.
+with the locked limits in place, the pending list empty and all six own
+checks passed (the record of run rel-1, section 5; `runs/signoff.csv` is
+written by its `--record`). Rel-1 ran its stages through detailed routing at commit
+189723f and its ECO passes at aa4cc9b, after the ECO route fault that its
+first shift pass found (the record of run rel-1); at dab61bc every stage's
+saved key is the one that `make` computes, so nothing in it comes from
+inputs that have changed since. Every figure below comes from rel-1 unless
+the table names another run.
+
+The flow differs from full-2's (the record of run full-2) from the tree
+repair on: the tree repair reads the clock wires on the tree's layer
+(commit cd6b805), the ECO passes repair hold to 13 ps instead of 10
+(189723f), and each ECO pass routes the whole block again on its guides
+after its edits and fails on any violation left (aa4cc9b).
+
+Release 1.0 is not made yet. Its run is a single `make signoff
+SIGNOFF_ARGS=--record` of one commit from a clean checkout that ends in
+SIGNOFF PASS with these figures, and rel-1 ran in steps (see Open).
 
 ## Targets
 
@@ -54,28 +51,28 @@ figure, with the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +17.6 ps at SS in func (`g_bank[6]` accumulator), +513.6 ps in shift | full-2, 7085293 |
-| Hold at SS, TT and FF | met | met: worst +14.2 / +15.2 / +6.5 ps at SS / TT / FF, both modes | full-2, 7085293 |
-| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-2, 7085293 |
-| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-2, 7085293 |
-| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-2, 7085293 |
-| Clock tree | built, port registers near the mean | core_clk flops 516.5 to 587.3 ps at SS (spread 70.9 ps, 47.8 at TT, 35.3 at FF), SRAM clock pins 22 to 76 ps ahead of the mean by design | full-2, 7085293 |
-| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | full-2, 7085293 |
-| Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%); die_area goal (at most 69,720 um2) passes at 69,718 um2 | full-2, 7085293 |
-| Starting utilization | 52% | 51.9% over the L at synthesis, 54.1% in the final layout | full-2, 7085293 |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +17.2 ps at SS in func (`u_cov/sample_q[0]` into `u_cov/g_lag[1].u_mult/a_q[31]`), +513.9 ps in shift | rel-1, dab61bc |
+| Hold at SS, TT and FF | met | met: worst +33.3 / +19.4 / +9.8 ps at SS / TT / FF, both modes | rel-1, dab61bc |
+| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | rel-1, dab61bc |
+| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | rel-1, dab61bc |
+| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | rel-1, dab61bc |
+| Clock tree | built, port registers near the mean | core_clk flops 518.3 to 588.5 ps at SS (spread 70.2 ps, 47.4 at TT, 40.4 at FF), SRAM clock pins 23 to 74 ps ahead of the mean by design | rel-1, dab61bc |
+| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | rel-1, dab61bc |
+| Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%); die_area goal (at most 69,720 um2) passes at 69,718 um2 | rel-1, dab61bc |
+| Starting utilization | 52% | 51.9% over the L at synthesis, 53.9% in the final layout | rel-1, dab61bc |
 | Pin edges and layers | by interface, M4 and M5 | all 201 signal pins on their edges and layers | full-1, 04ca262 |
-| SLVT share | at most 35% | 26.3% of 122,459 logic cells | full-2, 7085293 |
-| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | full-2, 7085293 |
-| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.25% in sign-off at 83.7 mW, fed at the bump plan's points; own estimate 1.86% / 1.71% | full-2, 7085293 |
-| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 122,814 signal nets, 0 shorts, 0 violations, 767,409 um of wire), `drc` (258 rules on 143 of 714 windows) and `lvs` passed | full-2, 7085293 |
+| SLVT share | at most 35% | 26.6% of 121,197 logic cells | rel-1, dab61bc |
+| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | rel-1, dab61bc |
+| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.25% in sign-off at 83.7 mW, fed at the bump plan's points; own estimate 1.85% / 1.70% | rel-1, dab61bc |
+| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 121,552 signal nets, 0 shorts, 0 violations, 765,621 um of wire), `drc` (258 rules on 143 of 714 windows) and `lvs` passed | rel-1, dab61bc |
 | Cell count | about 52,000 | 107,581 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | synth-6, 4f4ae08 |
 | Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles, `SUBARRAY_LEN` = 4 | so-final2, 4f4ae08 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 30 of 30, 18 of 20 | full-2, 7085293 |
-| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | full-2, 7085293 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 30 of 30, 18 of 20 | rel-1, dab61bc |
+| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | rel-1, dab61bc |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 301.6 ps (limit 320), worst load 19.26 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-2, 7085293 |
-| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.64 of its tolerance) with the check of bde5044; in full-2's own run of the older check one port failed | full-2, 7085293; check bde5044 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, pending list empty; own checks 5 of 6 passed (`timing-model` failed on one port, see below) | full-2, 7085293 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 317.6 ps (limit 320), worst load 18.81 of 23.04 fF; neither Liberty nor the SDC limits fanout | rel-1, dab61bc |
+| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.43 of its tolerance) | rel-1, dab61bc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty; `--release` SIGNOFF PASS, 30 passed; own checks 6 of 6 passed | rel-1, dab61bc |
 
 ## Hand-off views
 
@@ -97,11 +94,10 @@ section 7, say how each view is read.
 | Scan chain order with `scan_in` and `scan_out` of each chain | `mvbf_slice_scan.txt` | built only |
 
 The Liberty models are checked against the flat netlist and its SPEF by
-`make timing-model` (an own check of `make signoff`). On full-2's views
-`make timing-model-selftest` caught each of its seven planted faults (a
-removed arc, a moved delay, a removed port and broken or missing files),
-and fails as a whole only on its unplanted case, the func SS model with
-the `cfg_rdata[19]` miss listed below.
+`make timing-model` (an own check of `make signoff`); on rel-1's views every
+port of both modes passes at SS and FF. `make timing-model-selftest` plants
+seven faults (a removed arc, a moved delay, a removed port and broken or
+missing files) and must catch each for its reason.
 
 ## Build and test
 
@@ -118,7 +114,7 @@ the `cfg_rdata[19]` miss listed below.
 | `make timing-model`, `make timing-model-selftest` | the Liberty models against the flat netlist and SPEF at SS and FF, and the same with planted faults |
 | `make clock-report` | insertion and spread of core_clk at the flops, by clock-gate subtree, and at the SRAM clock pins, one corner a session |
 | `make hold-links`, `make slew-cause` | hold misses after the tree by clock leaf of the path's registers, and the worst slews on extracted wires beside their placement estimates |
-| `make worst-paths`, `make cell-kinds` | the worst paths of each mode and corner, and the instances of a layout by kind |
+| `make worst-paths`, `make cell-kinds` | the worst paths of each mode and corner with the ten worst of each over all path groups, and the instances of a layout by kind |
 | `make layout-metrics`, `make layout-checks` | utilization over the L, SLVT share and strap shares, and the same with a planted fault each |
 | `make ir-estimate`, `make ir-final` | static drop with the bump-map sources at placement and on the final database, with a map (`doc/ir_map_vdd.png`) |
 | `make scan-flush` | a pattern through all eight chains of the final netlist, with length and inversion checked |
@@ -150,45 +146,34 @@ the Python packages.
 
 ## Open and known weak
 
-- The timing model check failed in full-2's `make signoff` on one of its
-  1,568 port checks (`cfg_rdata[19]`, func, SS). The cause was the check's
-  flat reference: the block's SPEF read into the wrapper's instance left
-  some output port nets without their wire (0.04 fF of 1.45 fF there).
-  The check now reads each output port net again with the capture pin and
-  stops if one lacks its wire (commit bde5044); on full-2's views it passes
-  every port, `cfg_rdata[19]` at 205.4 ps flat against 205.7 ps on the
-  model, and its self-test still catches all seven planted faults. No
-  `make signoff` has yet run with it.
-- Release 1.0 is not made: run rel-1 is its candidate (above), and the
-  views of its database still have to be committed before its sign-off,
-  `signoff run --release` and the tag.
-- Until commit 5cd8f13 an ECO pass saved its database without checking
-  the router's violation count; full-2's passes ended with 0, and rel-1's
-  shift pass did not.
-- Hold buffers: 4,715 in the final layout against 17,938 in eco-2, but the
-  aim of under 3,000 is missed. Almost all of them (4,464) come from the
-  tree repair, on data and scan inputs between registers of different
-  clock-gate subtrees, whose clocks part by up to 67 ps at FF on the
-  repair's clock wire estimate (the record of run full-2, section 4.1).
-  With the repair reading the clock wires on the tree's layer (commit
-  cd6b805, after full-2), trial run grt-m5 needed 2,193 hold buffers
-  through global route against full-2's 4,641; no run has yet taken that
-  change to sign-off.
-- core_clk spread at the flops: 70.9 ps at SS (47.8 TT, 35.3 FF) on the
-  routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps.
-- Margins are thinner than in eco-2: setup +8.7 ps in the flow's final view (+17.6 ps in sign-off) at SS against
-  +15.1 ps, hold +6.5 ps at FF in sign-off against +8.0 ps. The ECO func pass repaired
-  setup to +15.5 ps on its own view, where changed nets carry placement
-  estimates, and the final extraction gave back about 7 ps.
-- Detailed routing and each ECO reroute stop once with DRT-1231 on a
-  scan-enable pin of an engine slot's storage flop; the ECO stage reroutes
-  about 280 nets around it each time, clock leaf nets among them.
-- Two engine nets with weak drivers routed 1.6 times their pin box through
-  up to 126 vias and passed the slew limit after detailed routing; the ECO
+- Release 1.0 is not made. Rel-1 signed off (above), but its stages ran in
+  three steps (synthesis to detailed route at 189723f, the ECO passes and
+  views at aa4cc9b, sign-off at dab61bc) and its ECO shift pass ran three
+  times before its route was fixed (the record of run rel-1, section 3).
+  The release is a single clean `make signoff` of one commit.
+- Hold buffers: 3,484 in rel-1's final layout (1,725 tree repair, 468
+  global route, 1,229 ECO shift, 62 ECO func) against 4,715 in full-2 and
+  17,938 in eco-2; the aim of under 3,000 is missed. The tree repair's M5
+  clock wires took 2,448 off the count through global route, and the 13 ps
+  ECO margin put back 1,169 in the shift pass (the record of run rel-1,
+  section 4).
+- core_clk spread at the flops: 70.2 ps at SS (47.4 TT, 40.4 FF) on the
+  routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps. The
+  tree builder balances the clock-gate subtrees on its own estimate after
+  its trim, and the routed tree departs from it (the record of run full-2,
+  section 4.2).
+- Margins: setup +17.2 ps at SS in sign-off but +14.0 ps in the flow's own
+  final view, under the +15.1 ps kept from eco-2; hold +9.8 ps at FF. The
+  worst slew is 317.6 ps against 320 ps, on an input of a placement buffer
+  in an engine slot.
+- Detailed routing after global route, and the whole-block route of each
+  ECO pass, leave the engine slots' long nets with slews of up to 367 ps
+  on extracted wires (45 pins in rel-1 after detailed routing); the ECO
   func pass repairs them, the flow before routing does not yet size such
   drivers (the record of run full-2, section 4.4).
 - Synthesis names some nets after the absolute path of the RTL file, so the
-  netlist text depends on where the checkout lies (timing does not).
+  netlist text depends on where the checkout lies (timing does not), and
+  stage keys from placement on differ between checkouts at different paths.
 - Cell count: 107,581 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
@@ -201,6 +186,8 @@ the Python packages.
   activity comes from a run without cell delays, so glitch power is left
   out.
 - Two control mutants survive in the draw, below the bar (18 of 20 caught,
-  MVBF Slice Specification, section 13.2).
-- The `lock` check reads N/A in a clone whose parent folder holds no lock;
-  in full-2 it was run again with the lock in place and passed.
+  MVBF Slice Specification, section 13.2): 99, the core reset
+  synchronizer's output held at 1 as the condition that clears
+  `u_engine.u_mac.valid` (rtl/engine_mac.v:42), and 102, a slot's clock
+  gate enable held on (rtl/factorization_engine.v:128).
+- The `lock` check reads N/A in a clone whose parent folder holds no lock.
