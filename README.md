@@ -40,9 +40,13 @@ repair on: the tree repair reads the clock wires on the tree's layer
 (189723f), and each ECO pass routes the whole block again on its guides
 after its edits and fails on any violation left (aa4cc9b).
 
-Release 1.0 is not made yet. Its run is a single `make signoff
-SIGNOFF_ARGS=--record` of one commit from a clean checkout that ends in
-SIGNOFF PASS with these figures, and rel-1 ran in steps (see Open).
+Release 1.0 is not made yet, and v1.0 is not tagged. Its run is a single
+`make signoff SIGNOFF_ARGS=--record` of one commit from a clean checkout
+that ends in SIGNOFF PASS with these figures. Rel-1 ran in steps, and run
+repro-1, that single run at dab61bc in a clean clone at another path,
+ended in SIGNOFF FAIL on `rebuilt` alone: its layout departs from rel-1's
+at detailed routing, so its Liberty models differ from the committed ones
+(the record of run repro-1).
 
 ## Targets
 
@@ -150,7 +154,12 @@ the Python packages.
   three steps (synthesis to detailed route at 189723f, the ECO passes and
   views at aa4cc9b, sign-off at dab61bc) and its ECO shift pass ran three
   times before its route was fixed (the record of run rel-1, section 3).
-  The release is a single clean `make signoff` of one commit.
+  The release is a single clean `make signoff` of one commit. Run
+  repro-1 made that run at dab61bc and passed every check but `rebuilt`
+  (Liberty models 82 to 137 entries over tolerance, SDC header comment),
+  with setup at +9.5 ps in sign-off and +1.2 ps in the flow's own view.
+  A clean checkout repeats rel-1 through global route but not from
+  detailed routing on (the record of run repro-1).
 - Hold buffers: 3,484 in rel-1's final layout (1,725 tree repair, 468
   global route, 1,229 ECO shift, 62 ECO func) against 4,715 in full-2 and
   17,938 in eco-2; the aim of under 3,000 is missed. The tree repair's M5
@@ -186,7 +195,11 @@ the Python packages.
   activity comes from a run without cell delays, so glitch power is left
   out.
 - Two control mutants survive in the draw, below the bar (18 of 20 caught,
-  MVBF Slice Specification, section 13.2): 99, the core reset
+  MVBF Slice Specification, section 13.2). Sign-off's proof of each ran out
+  of time. Side-by-side simulation of the clean and mutated slice (nine
+  seeds, resets of one to three cycles at random times) and bounded proofs
+  on the engine found no output that either changes, so no test can catch
+  them; these probes are not yet in the repository. The survivors are 99, the core reset
   synchronizer's output held at 1 as the condition that clears
   `u_engine.u_mac.valid` (rtl/engine_mac.v:42), and 102, a slot's clock
   gate enable held on (rtl/factorization_engine.v:128).
