@@ -567,7 +567,8 @@ Run               Case
 ================  =============================================================
 workload          phantom, 2 frames x 2 columns x 2 tiles, P = 56, back to back
 backpressure      random gaps on both streams
-core_reset        core reset alone in mid-tile, every register read first after
+core_reset        core reset alone in mid-tile, every register read first after,
+                  then a one-edge pulse while the engine holds pixels
 cfg_reset         register-port reset alone at 15 phases of a handshake
 config_change     frame start in the middle of a 32-register update and commit
 malformed         each error of interface section 2.4 between good tiles
@@ -597,9 +598,16 @@ test reaches them:
 * Chip enable of bank 3 stuck high reads the SRAM in idle cycles, whose data
   no output uses.
 * A MAC valid that misses its reset writes a stale result after a core reset
-  into a location that is always written again before it is read.
-* A slot clock enable held high clocks a slot that has no work. Every
-  location also has its own write enable, so only power changes.
+  of one or two cycles. Only slot 0 can take it, because its gate alone is
+  open before the first load, and that load comes a tile later.
+  The load rewrites every matrix entry and the schedule writes every other
+  location before it reads it, so no output changes. The one-edge pulse of
+  the ``core_reset`` run puts such a write into the weight sum of slot 0,
+  and the next tile still matches bit for bit.
+* A slot clock enable held high clocks a slot that has no work. No load or
+  unit result reaches a slot while its gate is closed, because every
+  operation of a window issues by turn 37 of 40 and lands within two turns,
+  and every location has its own write enable. Only power changes.
 
 The four-state simulation (``make four-state``, Icarus) starts every flop
 unknown, holds both resets and then checks that no control output is unknown

@@ -288,6 +288,25 @@ def run_core_reset():
     send_tiles(session, source, plans, samples)
     session.wait()
     session.read(model.REG_WINDOW_MISSES, 0)
+
+    # One-edge pulse while the engine holds pixels of a new frame. After the
+    # third pixel a result of slot 0 is still in the MAC pipeline.
+    plans = plan_frame(DelayTrack(config), 1, 1)
+    samples = phantom_samples(scene_for(config, plans, 107), config, plans)
+    taken = session.received
+    send_tiles(session, source, plans, samples)
+    session.wait(taken + 3)
+    session.core_reset(1)
+
+    # One fresh tile after it
+    session.read(model.REG_TILE_PIXELS, 0x40)
+    write_config(session, config)
+    session.commit()
+    plans = plan_frame(DelayTrack(config), 1, 1)
+    samples = phantom_samples(scene_for(config, plans, 108), config, plans)
+    send_tiles(session, source, plans, samples)
+    session.wait()
+    session.read(model.REG_WINDOW_MISSES, 0)
     session.note("tile_pixels", 24)
     return session
 
