@@ -70,7 +70,7 @@ subarray_len = $$(sed -n 's/^ *localparam integer SUBARRAY_LEN *= *\([0-9]*\);.*
 synth_key = $(call hash_files, \
   $(patsubst rtl/%,$(1)/%,$(design_files)) $(wildcard $(1)/*.vh) design.json flow/config.mk \
   $(PLATFORM_DIR)/STACK $(wildcard $(FLOW_HOME)/scripts/synth*.tcl), \
-  $(SYNTH_DONT_USE) $$(yosys -V))
+  $(SYNTH_DONT_USE) $(SYNTH_NETLIST_PATHS) $$(yosys -V))
 
 # ORFS sees only a clean environment, so that settings exported for the
 # later stages (SC_LEF, PLACE_DENSITY and others) cannot leak into it. It is
@@ -82,6 +82,11 @@ orfs = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(1) RTL_DIR=$(CURDIR)/$(2) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(3)
 
+# Yosys writes the absolute path of each source into net names and source
+# attributes. They are cut to the path inside the checkout, so that the
+# netlist, and every stage key after it, is the same in any checkout folder.
+SYNTH_NETLIST_PATHS := relative
+
 # $(call run_synth,OUTPUT_DIR,RTL_DIR): ORFS synthesis from scratch, then
 # the netlist, its statistics and its count in OUTPUT_DIR
 run_synth = rm -rf $(1)/orfs && mkdir -p $(1)/logs \
@@ -90,7 +95,8 @@ run_synth = rm -rf $(1)/orfs && mkdir -p $(1)/logs \
   && { $(call orfs,$(1)/orfs,$(2),synth) > $(1)/logs/synth.log 2>&1 \
        || { tail -n 40 $(1)/logs/synth.log; false; }; } \
   && echo "synth: $$(( $$(date +%s) - start )) s" | tee $(1)/logs/synth_time.txt \
-  && cp $(1)/orfs/results/asap7/$(DESIGN_NAME)/base/1_2_yosys.v $(1)/synth.v.new \
+  && sed 's|$(CURDIR)/||g' $(1)/orfs/results/asap7/$(DESIGN_NAME)/base/1_2_yosys.v > $(1)/synth.v.new \
+  && { ! grep -qF '$(CURDIR)/' $(1)/synth.v.new || { echo "synth: checkout path left in the netlist"; false; }; } \
   && cp $(1)/orfs/reports/asap7/$(DESIGN_NAME)/base/synth_stat.txt $(1)/synth_stat.txt \
   && $(PYTHON) scripts/count_cells.py $(foreach lef,$(LEFS),--lef $(lef)) \
        --out $(1)/cell_count.txt SUBARRAY_LEN=$(call subarray_len,$(2))=$(1)/synth.v.new \

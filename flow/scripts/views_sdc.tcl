@@ -81,7 +81,8 @@ if {$step eq "write"} {
   }
   set reference_lines {}
   dict for {clock pin} $references {
-    lappend reference_lines [format "#   %-9s %s, mean %.1f ps" $clock $pin [mean_clock_arrival $clock]]
+    lappend reference_lines [format "#   %-9s %s" $clock $pin]
+    puts [format "views_sdc: %s reference %s, mean arrival %.1f ps at SS" $clock $pin [mean_clock_arrival $clock]]
   }
 
   set header [list \
@@ -92,7 +93,7 @@ if {$step eq "write"} {
     "# Written by OpenSTA from [file tail $::env(SDC_FILE)] with MVBF_MODE=$mode on" \
     "# [file tail $::env(VIEWS_DB)] at SS, clocks propagated. Times in ps, loads in fF." \
     "# Port budgets count from the clock arrival at the register nearest the" \
-    "# mean arrival of its clock. Reference pins and the mean at SS:"]
+    "# mean arrival of its clock at SS. Reference pins:"]
   set channel [open $::env(VIEWS_SDC) w]
   puts $channel [join [concat $header $reference_lines] "\n"]
   puts -nonewline $channel $text
