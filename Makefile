@@ -282,3 +282,14 @@ signoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/bump_sources.toml views
 
 four-state:
 	sh tests/cases/four_state/run.sh
+
+# ------------------------------------------------------------------
+# Mutant equivalence
+# ------------------------------------------------------------------
+.PHONY: mutant-equivalence mutant-equivalence-selftest
+
+mutant-equivalence:
+	bash tests/cases/mutant_equivalence/run.sh
+
+mutant-equivalence-selftest:
+	bash tests/cases/mutant_equivalence/run.sh --selftest

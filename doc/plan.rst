@@ -609,6 +609,12 @@ test reaches them:
   operation of a window issues by turn 37 of 40 and lands within two turns,
   and every location has its own write enable. Only power changes.
 
+The two control survivors are checked by ``make mutant-equivalence``. It runs
+the clean and the mutated slice in lockstep under random core resets of one
+to three cycles, and it proves on the engine that the mutated gate differs
+only where its slot takes no write and that a stale MAC result lands only in
+an idle slot.
+
 The four-state simulation (``make four-state``, Icarus) starts every flop
 unknown, holds both resets and then checks that no control output is unknown
 and that the first register read returns the ID. It found the pixel

@@ -123,6 +123,7 @@ missing files) and must catch each for its reason.
 | `make ir-estimate`, `make ir-final` | static drop with the bump-map sources at placement and on the final database, with a map (`doc/ir_map_vdd.png`) |
 | `make scan-flush` | a pattern through all eight chains of the final netlist, with length and inversion checked |
 | `make four-state` | four-state simulation (Icarus) in which no control output may be unknown after reset |
+| `make mutant-equivalence`, `make mutant-equivalence-selftest` | the two surviving control mutants against the clean RTL, in lockstep simulation with random core resets and in a proof on the engine, and the same with two planted mutants that must be reported as not equivalent |
 | `make layout-images` | the README pictures |
 
 `build/` is a link to a folder under `/var/cache` on the development
