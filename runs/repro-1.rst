@@ -83,3 +83,16 @@ synthesis, to route one global-route database twice and compare, and to
 drop the mean arrival from the SDC view's header. Until a clean checkout
 repeats the routed database, a release run can only pass ``rebuilt`` on
 views committed from its own layout, as in rel-1.
+
+4 Detailed Route Repeated
+=========================
+
+To tell the two causes apart, rel-1's global-route database was routed a
+second time with the same script, settings and thread count (12) in a
+separate folder. The run took 2,887 s, its log matched rel-1's line for
+line apart from times and memory, and its routed database was the same
+file, byte for byte. The detailed router therefore repeats itself on equal
+input, and repro-1 departed because its net names carried another checkout
+path. From commit c6a4207 on, synthesis cuts the checkout path out of the
+netlist, so the netlist is the same file in every checkout folder, and the
+SDC views' header no longer states the mean clock arrival.
