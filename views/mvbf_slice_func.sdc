@@ -5,9 +5,9 @@
 # Written by OpenSTA from mvbf_slice.sdc with MVBF_MODE=func on
 # 6_final.odb at SS, clocks propagated. Times in ps, loads in fF.
 # Port budgets count from the clock arrival at the register nearest the
-# mean arrival of its clock. Reference pins and the mean at SS:
-#   cfg_clk   u_cfg/ack_pulse$_SDFF_PP0_/CLK, mean 117.9 ps
-#   core_clk  u_engine/g_slot[1].u_slot/g_loc[10].genblk1.g_complex.data[23]$_DFFE_PP_/CLK, mean 509.7 ps
+# mean arrival of its clock at SS. Reference pins:
+#   cfg_clk   u_cfg/ack_pulse$_SDFF_PP0_/CLK
+#   core_clk  u_engine/g_slot[1].u_slot/g_loc[10].genblk1.g_complex.data[23]$_DFFE_PP_/CLK
 ###############################################################################
 # Created by write_sdc
 ###############################################################################

@@ -5,8 +5,8 @@
 # Written by OpenSTA from mvbf_slice.sdc with MVBF_MODE=shift on
 # 6_final.odb at SS, clocks propagated. Times in ps, loads in fF.
 # Port budgets count from the clock arrival at the register nearest the
-# mean arrival of its clock. Reference pins and the mean at SS:
-#   core_clk  u_engine/g_slot[1].u_slot/g_loc[10].genblk1.g_complex.data[23]$_DFFE_PP_/CLK, mean 509.6 ps
+# mean arrival of its clock at SS. Reference pins:
+#   core_clk  u_engine/g_slot[1].u_slot/g_loc[10].genblk1.g_complex.data[23]$_DFFE_PP_/CLK
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
