@@ -7,7 +7,10 @@ RESULTS_DIR       ?= build/$(DESIGN_NAME)
 LOG_DIR           ?= $(RESULTS_DIR)/logs
 NETLIST           ?= $(RESULTS_DIR)/synth.v
 SDC_FILE          ?= flow/constraints/$(DESIGN_NAME).sdc
-OPENROAD          ?= openroad
+# Address randomization off: the func pass of global routing drew one of
+# two guides for a clock net on equal input with it on
+OPENROAD_BIN      ?= openroad
+OPENROAD          ?= setarch $(shell uname -m) -R $(OPENROAD_BIN)
 # Thread counts are pinned, since the placer, the tree builder and the
 # router give another result with another count
 PNR_THREADS       ?= 8
@@ -417,4 +420,4 @@ layout-images: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/6_final.odb
 # LAYOUT_CHECKS=ir adds the drop case, several minutes a rail.
 LAYOUT_CHECK_DB ?= 6_final.odb
 layout-checks: $(RESULTS_DIR)/$(LAYOUT_CHECK_DB)
-	OPENROAD=$(OPENROAD) LAYOUT_DB=$(LAYOUT_CHECK_DB) sh tests/cases/layout_checks/run.sh $(LAYOUT_CHECKS)
+	OPENROAD=$(OPENROAD_BIN) LAYOUT_DB=$(LAYOUT_CHECK_DB) sh tests/cases/layout_checks/run.sh $(LAYOUT_CHECKS)

@@ -39,3 +39,4 @@ rel-1,aa4cc9b,eco shift,4,107581,,,,,,0,69718,the same 1229 hold buffers; whole 
 rel-1,aa4cc9b,eco func,4,107581,,15.0,0,13.0,,0,69718,from -0.3 ps: 54 cells resized for setup; 5 slew buffers; 62 hold buffers; 294 nets; whole block routed again (67817 to 0); 2996 s; slacks on the ECO's own view; 3484 hold buffers in all
 rel-1,dab61bc,sign-off,4,107581,16967,17.2,0,9.8,,0,69718,SIGNOFF PASS (29 checks) and --release SIGNOFF PASS (30 checks); own checks 6 of 6; 3484 hold buffers; spread 70.2 ps at SS; worst slew 317.6 ps of 320; 121197 logic cells in the layout; 83.7 mW; flow final setup +14.0 ps at SS
 repro-1,dab61bc,sign-off,4,107581,,9.5,0,8.6,,0,69718,clean clone at another path; one make signoff from synthesis; SIGNOFF FAIL on rebuilt only (Liberty 82 to 137 entries over tolerance; SDC header mean); 28 passed; own checks 6 of 6; departs from rel-1 at detailed route; 3502 hold buffers; flow final setup +1.2 ps
+rel-2,d6aaf1d,sign-off,4,107581,16969,9.5,0,8.6,,0,69718,clean run of c6a4207 to views without a stop; views committed as d6aaf1d; SIGNOFF PASS (29 checks); own checks 6 of 6; layout equal to repro-1; func global route gives one of two guides for one clock net on equal input

@@ -14,39 +14,31 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-Run rel-1 took the frozen RTL (commit 4f4ae08) from synthesis in an empty
-build folder through the clock tree, routing, the two ECO passes, GDS and
-the hand-off views; with its views committed (dab61bc), its sign-off ended
-in
+Run rel-2 took commit c6a4207 from synthesis in an empty build folder of a
+fresh clone through the tree, routing, the two ECO passes, GDS and the
+hand-off views in one call without a stop. With its views committed
+(d6aaf1d), `make signoff SIGNOFF_ARGS=--record` found every stage up to
+date and ended in
 
     SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and `signoff run --release` on the same build in
-
-    SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
-
 with the locked limits in place, the pending list empty and all six own
-checks passed (the record of run rel-1, section 5; `runs/signoff.csv` is
-written by its `--record`). Rel-1 ran its stages through detailed routing at commit
-189723f and its ECO passes at aa4cc9b, after the ECO route fault that its
-first shift pass found (the record of run rel-1); at dab61bc every stage's
-saved key is the one that `make` computes, so nothing in it comes from
-inputs that have changed since. Every figure below comes from rel-1 unless
-the table names another run.
+checks passed (the record of run rel-2). Its layout is the one that run
+repro-1 built at another checkout path: every stage log and every view is
+equal. Setup is +9.5 ps at SS and hold +34.0 / +20.0 / +8.6 ps at SS / TT /
+FF. The targets table below still gives rel-1's figures, except where a
+row names rel-2. `runs/signoff.csv` and the drop map come from rel-2.
 
-The flow differs from full-2's (the record of run full-2) from the tree
-repair on: the tree repair reads the clock wires on the tree's layer
-(commit cd6b805), the ECO passes repair hold to 13 ps instead of 10
-(189723f), and each ECO pass routes the whole block again on its guides
-after its edits and fails on any violation left (aa4cc9b).
-
-Release 1.0 is not made yet, and v1.0 is not tagged. Its run is a single
-`make signoff SIGNOFF_ARGS=--record` of one commit from a clean checkout
-that ends in SIGNOFF PASS with these figures. Rel-1 ran in steps, and run
-repro-1, that single run at dab61bc in a clean clone at another path,
-ended in SIGNOFF FAIL on `rebuilt` alone: its layout departs from rel-1's
-at detailed routing, so its Liberty models differ from the committed ones
-(the record of run repro-1).
+Release 1.0 is not made yet, and v1.0 is not tagged. Synthesis now cuts
+the checkout path out of the netlist (c6a4207), and the detailed router
+repeats itself byte for byte on equal input. The func pass of global
+routing does not: on rel-2's own input it drew rel-1's guide for one clock
+leaf net in one repeat out of three, which is where rel-1's layout departs
+(the record of run rel-2, section 3). Both repeats with address
+randomization off drew rel-2's guide, so the flow now starts OpenROAD
+with `setarch -R`. The release run is a clean `make signoff
+SIGNOFF_ARGS=--record` of this commit, whose `rebuilt` check compares its
+views with rel-2's.
 
 ## Targets
 
@@ -55,8 +47,8 @@ figure, with the run and commit that made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +17.2 ps at SS in func (`u_cov/sample_q[0]` into `u_cov/g_lag[1].u_mult/a_q[31]`), +513.9 ps in shift | rel-1, dab61bc |
-| Hold at SS, TT and FF | met | met: worst +33.3 / +19.4 / +9.8 ps at SS / TT / FF, both modes | rel-1, dab61bc |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +9.5 ps at SS in func (`g_bank[6]` accumulator, `step_q[4]` into `acc_q[21]`); rel-1 +17.2 ps | rel-2, d6aaf1d |
+| Hold at SS, TT and FF | met | met: worst +34.0 / +20.0 / +8.6 ps at SS / TT / FF, both modes | rel-2, d6aaf1d |
 | Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | rel-1, dab61bc |
 | Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | rel-1, dab61bc |
 | Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | rel-1, dab61bc |
@@ -76,7 +68,7 @@ figure, with the run and commit that made it.
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 317.6 ps (limit 320), worst load 18.81 of 23.04 fF; neither Liberty nor the SDC limits fanout | rel-1, dab61bc |
 | Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.43 of its tolerance) | rel-1, dab61bc |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty; `--release` SIGNOFF PASS, 30 passed; own checks 6 of 6 passed | rel-1, dab61bc |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 6 of 6 passed (rel-2, d6aaf1d); `--release` SIGNOFF PASS, 30 passed (rel-1, dab61bc) | rel-2, rel-1 |
 
 ## Hand-off views
 
@@ -135,7 +127,7 @@ run outside CI, which stops after scan stitching.
 
 The project needs the machine's `signoff` command (the sign-off of this
 project), OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 platform
-at `$FLOW_HOME/platforms/asap7`, Verilator, Icarus Verilog, KLayout and
+at `$FLOW_HOME/platforms/asap7`, `setarch` (util-linux), Verilator, Icarus Verilog, SymbiYosys, KLayout and
 Python 3 with numpy and pytest. `.ci/run` checks for the tools and installs
 the Python packages.
 
@@ -151,16 +143,12 @@ the Python packages.
 
 ## Open and known weak
 
-- Release 1.0 is not made. Rel-1 signed off (above), but its stages ran in
-  three steps (synthesis to detailed route at 189723f, the ECO passes and
-  views at aa4cc9b, sign-off at dab61bc) and its ECO shift pass ran three
-  times before its route was fixed (the record of run rel-1, section 3).
-  The release is a single clean `make signoff` of one commit. Run
-  repro-1 made that run at dab61bc and passed every check but `rebuilt`
-  (Liberty models 82 to 137 entries over tolerance, SDC header comment),
-  with setup at +9.5 ps in sign-off and +1.2 ps in the flow's own view.
-  A clean checkout repeats rel-1 through global route but not from
-  detailed routing on (the record of run repro-1).
+- Release 1.0 is not made. Rel-2 ran as one clean call to the views, but
+  its sign-off ran after its views were committed, and the func pass of
+  global routing gives one of two guides for one clock net on equal input
+  with address randomization on (the record of run rel-2). Whether the
+  flow with `setarch -R` repeats rel-2 in a clean checkout is shown only by
+  the release run, which has not been made.
 - Hold buffers: 3,484 in rel-1's final layout (1,725 tree repair, 468
   global route, 1,229 ECO shift, 62 ECO func) against 4,715 in full-2 and
   17,938 in eco-2; the aim of under 3,000 is missed. The tree repair's M5
@@ -172,18 +160,15 @@ the Python packages.
   tree builder balances the clock-gate subtrees on its own estimate after
   its trim, and the routed tree departs from it (the record of run full-2,
   section 4.2).
-- Margins: setup +17.2 ps at SS in sign-off but +14.0 ps in the flow's own
-  final view, under the +15.1 ps kept from eco-2; hold +9.8 ps at FF. The
-  worst slew is 317.6 ps against 320 ps, on an input of a placement buffer
+- Margins: setup +9.5 ps at SS in rel-2's sign-off (+17.2 in rel-1's),
+  under the +15.1 ps kept from eco-2; hold +8.6 ps at FF. The worst slew
+  in rel-1 is 317.6 ps against 320 ps, on an input of a placement buffer
   in an engine slot.
 - Detailed routing after global route, and the whole-block route of each
   ECO pass, leave the engine slots' long nets with slews of up to 367 ps
   on extracted wires (45 pins in rel-1 after detailed routing); the ECO
   func pass repairs them, the flow before routing does not yet size such
   drivers (the record of run full-2, section 4.4).
-- Synthesis names some nets after the absolute path of the RTL file, so the
-  netlist text depends on where the checkout lies (timing does not), and
-  stage keys from placement on differ between checkouts at different paths.
 - Cell count: 107,581 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
@@ -197,11 +182,14 @@ the Python packages.
   out.
 - Two control mutants survive in the draw, below the bar (18 of 20 caught,
   MVBF Slice Specification, section 13.2). Sign-off's proof of each ran out
-  of time. Side-by-side simulation of the clean and mutated slice (nine
-  seeds, resets of one to three cycles at random times) and bounded proofs
-  on the engine found no output that either changes, so no test can catch
-  them; these probes are not yet in the repository. The survivors are 99, the core reset
-  synchronizer's output held at 1 as the condition that clears
-  `u_engine.u_mac.valid` (rtl/engine_mac.v:42), and 102, a slot's clock
-  gate enable held on (rtl/factorization_engine.v:128).
+  of time. `make mutant-equivalence` finds both equivalent at the outputs:
+  lockstep simulation of the clean and mutated slice over eight seeds with
+  random core resets of one to three cycles shows no mismatch, and a proof
+  on the engine shows that the mutated logic changes no write that is
+  read. Its self-test plants two mutants that change outputs and sees both
+  reported. The proof of survivor 99 took 54 to 815 s in trials against a
+  limit of 900 s. The survivors are 99, the core reset synchronizer's
+  output held at 1 as the condition that clears `u_engine.u_mac.valid`
+  (rtl/engine_mac.v:42), and 102, a slot's clock gate enable held on
+  (rtl/factorization_engine.v:128).
 - The `lock` check reads N/A in a clone whose parent folder holds no lock.
