@@ -183,7 +183,7 @@ pnr_stage = $(call pnr_run,$(1),$(1),$(2),$(3),,$(PNR_THREADS))
 mode_stage = $(call pnr_run,$(1),$(2),$(RESULTS_DIR)/$(4) $(6) $(SEQ_LIBS),$(7), \
   STAGE_MODE=$(3) STAGE_INPUT=$(4) STAGE_OUTPUT=$(5),$(PNR_THREADS))
 
-.PHONY: floorplan pdn place cts global-route route eco final gds clock-report worst-paths cell-kinds slew-cause hold-links ci-place \
+.PHONY: floorplan pdn place cts global-route route eco final gds clock-report clock-split worst-paths cell-kinds slew-cause hold-links ci-place \
   ir-estimate ir-final layout-metrics layout-checks check-floorplan layout-images
 
 $(LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/STACK ;
@@ -331,6 +331,28 @@ clock-report: $(RESULTS_DIR)/$(CLOCK_DB)
 	    -exit scripts/clock_report.tcl > $(LOG_DIR)/clock_report_$$corner.log 2>&1 \
 	    || { tail -n 20 $(LOG_DIR)/clock_report_$$corner.log; exit 1; }; \
 	  grep '^clock_report:' $(LOG_DIR)/clock_report_$$corner.log; \
+	done
+
+# Flop clock arrivals split into clock-gate subtrees and leaf nets, one
+# corner a session. CLOCK_SPLIT_PARASITICS is placement (the estimate with
+# clock wires on CTS_WIRE_LAYER), route (a global route made in the
+# session) or guides (the route saved in the database, or
+# CLOCK_SPLIT_GUIDES). CLOCK_SPLIT_UNTAP=1 takes the SRAM drivers off the
+# tree.
+CLOCK_SPLIT_DB ?= 4_1_tree.odb
+CLOCK_SPLIT_PARASITICS ?= placement
+CLOCK_SPLIT_GUIDES ?=
+CLOCK_SPLIT_UNTAP ?= 0
+clock_split_label = $(if $(filter placement,$(CLOCK_SPLIT_PARASITICS)),placement,global_route)
+clock-split: $(RESULTS_DIR)/$(CLOCK_SPLIT_DB)
+	@mkdir -p $(LOG_DIR) $(RESULTS_DIR)/reports
+	@for corner in slow typical fast; do \
+	  out=$(RESULTS_DIR)/reports/clock_split_$(basename $(CLOCK_SPLIT_DB))_$$corner; \
+	  PROBE_DB=$< PROBE_CORNER=$$corner PROBE_PARASITICS=$(CLOCK_SPLIT_PARASITICS) PROBE_OUT=$$out \
+	  PROBE_SPEF=$$out.spef PROBE_GUIDES=$(CLOCK_SPLIT_GUIDES) PROBE_UNTAP=$(CLOCK_SPLIT_UNTAP) $(OPENROAD) -no_init -no_splash -threads $(PNR_THREADS) \
+	    -exit scripts/clock_probe.tcl > $(LOG_DIR)/clock_split_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/clock_split_$$corner.log; exit 1; }; \
+	  python3 scripts/clock_split.py --leaves 5 $$out.$(clock_split_label).tsv | tee $$out.txt || exit 1; \
 	done
 
 # Instances by kind: synthesized logic, repair, hold and clock buffers, ties, fill

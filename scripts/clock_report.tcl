@@ -99,38 +99,11 @@ report_clock_skew -digits 1
 # ------------------------------------------------------------------
 # Insertion by clock-gate subtree and by region
 # ------------------------------------------------------------------
-proc lib_kind {master} {
-  if {[dict exists $::master_kinds $master]} {
-    return [dict get $::master_kinds $master]
-  }
-  set kind other
-  set cell [lindex [get_lib_cells -quiet */$master] 0]
-  if {[string match ICG* $master]} {
-    set kind gate
-  } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-    set kind buffer
-  }
-  dict set ::master_kinds $master $kind
-  return $kind
-}
-set master_kinds [dict create]
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_walk.tcl]
 
 proc inst_xy {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc sta_name {inst} {
-  return [string map {\\ ""} [$inst getName]]
 }
 
 # Core flops by clock pin name, as counted above

@@ -32,13 +32,33 @@ row names rel-2. `runs/signoff.csv` and the drop map come from rel-2.
 Release 1.0 is not made yet, and v1.0 is not tagged. Synthesis now cuts
 the checkout path out of the netlist (c6a4207), and the detailed router
 repeats itself byte for byte on equal input. The func pass of global
-routing does not: on rel-2's own input it drew rel-1's guide for one clock
-leaf net in one repeat out of three, which is where rel-1's layout departs
-(the record of run rel-2, section 3). Both repeats with address
-randomization off drew rel-2's guide, so the flow now starts OpenROAD
-with `setarch -R`. The release run is a clean `make signoff
-SIGNOFF_ARGS=--record` of this commit, whose `rebuilt` check compares its
-views with rel-2's.
+routing did not: on rel-2's own input it drew rel-1's guide for one clock
+leaf net in one repeat out of three (the record of run rel-2, section 3).
+Both repeats with address randomization off drew rel-2's guide, so the flow
+now starts OpenROAD with `setarch -R`.
+
+The release candidate run rel-3 is a clean `make signoff
+SIGNOFF_ARGS=--record` of ed303a4 in a fresh clone with an empty build
+folder, started at 21:34 UTC on 2026-12-23. On its machine, with run
+tree-1 and a CI run beside it, the stages took 1.5 to 2.6 times as long as
+rel-2's (synthesis 371 s against 208, detailed route 6,027 s against
+2,527), so the run had reached the ECO shift pass
+when this landing was made, and its sign-off has not run. Every stage it
+finished inserted the same cells as rel-1 and rel-2: 1,725 hold buffers at
+tree repair in shift, 404 at global route in shift, 66 setup and 64 hold
+buffers at global route in func (worst setup -1.6 ps, hold +10.0 ps), a
+detailed route to 0 violations, and 1,219 cells in the ECO shift pass.
+Its build folder is kept under `/var/cache`, where a later session can
+continue the same call from the last saved stage.
+
+Run tree-1 found where the core_clk spread comes from (the record of run
+tree-1). The global route adds none of it: the tree stage saves a tree
+that spreads over 80 ps at SS on the trim's own estimate, where its trim
+reported 26 ps, because the SRAM clock drivers are tapped after the trim
+and three of them load trim buffers. A trial that taps them first and
+legalizes before each trim pass cut the spread at global route from 87.7
+to 35.1 ps at SS, but needed 240 more hold buffers, so it is not in the
+flow.
 
 ## Targets
 
@@ -109,6 +129,7 @@ missing files) and must catch each for its reason.
 | `make views`, `make views-update` | the hand-off views, and their copy into `views/` |
 | `make timing-model`, `make timing-model-selftest` | the Liberty models against the flat netlist and SPEF at SS and FF, and the same with planted faults |
 | `make clock-report` | insertion and spread of core_clk at the flops, by clock-gate subtree, and at the SRAM clock pins, one corner a session |
+| `make clock-split` | the spread of core_clk split into clock-gate subtrees, leaves and leaf sinks, on the placement estimate, a global route or saved guides |
 | `make hold-links`, `make slew-cause` | hold misses after the tree by clock leaf of the path's registers, and the worst slews on extracted wires beside their placement estimates |
 | `make worst-paths`, `make cell-kinds` | the worst paths of each mode and corner with the ten worst of each over all path groups, and the instances of a layout by kind |
 | `make layout-metrics`, `make layout-checks` | utilization over the L, SLVT share and strap shares, and the same with a planted fault each |
@@ -146,20 +167,29 @@ the Python packages.
 - Release 1.0 is not made. Rel-2 ran as one clean call to the views, but
   its sign-off ran after its views were committed, and the func pass of
   global routing gives one of two guides for one clock net on equal input
-  with address randomization on (the record of run rel-2). Whether the
-  flow with `setarch -R` repeats rel-2 in a clean checkout is shown only by
-  the release run, which has not been made.
+  with address randomization on (the record of run rel-2). The release
+  candidate rel-3 repeats rel-2's buffer counts and slacks through the ECO
+  shift pass, but did not reach its views and sign-off in this session.
 - Hold buffers: 3,484 in rel-1's final layout (1,725 tree repair, 468
   global route, 1,229 ECO shift, 62 ECO func) against 4,715 in full-2 and
-  17,938 in eco-2; the aim of under 3,000 is missed. The tree repair's M5
-  clock wires took 2,448 off the count through global route, and the 13 ps
-  ECO margin put back 1,169 in the shift pass (the record of run rel-1,
-  section 4).
+  17,938 in eco-2; the aim of under 3,000 is missed after three tries
+  (repair one mode a session in full-2, M5 clock wires in the tree repair
+  in rel-1, a tighter tree in tree-1). The tree repair's M5 clock wires
+  took 2,448 off the count through global route, and the 13 ps ECO margin
+  put back 1,169 in the shift pass (the record of run rel-1, section 4).
+  Tree-1's trial halved the spread at SS and still needed 240 more buffers
+  through global route in shift: hold is repaired at FF, where its spread
+  fell only from 38.6 to 29.0 ps, since the trim delays early branches only
+  and judges them at SS.
 - core_clk spread at the flops: 70.2 ps at SS (47.4 TT, 40.4 FF) on the
   routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps. The
-  tree builder balances the clock-gate subtrees on its own estimate after
-  its trim, and the routed tree departs from it (the record of run full-2,
-  section 4.2).
+  global route adds no spread (the record of run tree-1). The tree stage
+  saves a tree that spreads over 80 ps at SS on its own estimate, where its
+  trim reports 26 ps: the SRAM clock drivers, tapped after the trim on
+  three trim buffers, add 19 ps, and the legalization or the trim's timing
+  session the remaining 35 ps, not split yet. Tree-1's trial met the aim
+  at global route (35.1 ps at SS) but has a known defect in its second SRAM
+  tap and costs hold buffers, so it is not in the flow.
 - Margins: setup +9.5 ps at SS in rel-2's sign-off (+17.2 in rel-1's),
   under the +15.1 ps kept from eco-2; hold +8.6 ps at FF. The worst slew
   in rel-1 is 317.6 ps against 320 ps, on an input of a placement buffer
