@@ -42,6 +42,6 @@ repro-1,dab61bc,sign-off,4,107581,,9.5,0,8.6,,0,69718,clean clone at another pat
 rel-2,d6aaf1d,sign-off,4,107581,16969,9.5,0,8.6,,0,69718,clean run of c6a4207 to views without a stop; views committed as d6aaf1d; SIGNOFF PASS (29 checks); own checks 6 of 6; layout equal to repro-1; func global route gives one of two guides for one clock net on equal input
 rel-3,ed303a4,global route,4,107581,,-1.6,,10.0,0,,69718,release candidate: clean clone and empty build; 1725 hold buffers at tree repair; 404 and 64 at global route; 66 setup buffers; as rel-1 and rel-2; stages 1.5 to 2.6 times rel-2's time beside tree-1 and CI
 rel-3,ed303a4,detailed route,4,107581,,,,,,0,69718,0 violations in 6027 s at 12 threads
-rel-3,ed303a4,eco shift,4,107581,,,,,,,69718,1219 cells added as in rel-2; sign-off not reached in the session
+rel-3,ed303a4,eco shift,4,107581,,,,,,0,69718,1219 cells added as in rel-2; routed to 0 violations; 5913 s; the ECO func pass was running when the session ended; sign-off not reached
 tree-1,ed303a4,global route,4,107581,,,,6.7,,,69718,baseline at 4 threads from rel-3's placement: spread at global route shift 87.7 / 53.9 / 37.7 ps SS/TT/FF; 1725 + 404 hold buffers; tree stage saves 80.0 ps at SS where its trim reports 26.1
 tree-1,ed303a4,global route,4,107581,,,,4.3,,,69718,trial runs/tree-1.cts.patch (SRAM taps before the trim; legalized trim): spread 35.1 / 28.0 / 29.5 ps; 1861 + 505 hold buffers; not in the flow

@@ -40,14 +40,15 @@ now starts OpenROAD with `setarch -R`.
 The release candidate run rel-3 is a clean `make signoff
 SIGNOFF_ARGS=--record` of ed303a4 in a fresh clone with an empty build
 folder, started at 21:34 UTC on 2026-12-23. On its machine, with run
-tree-1 and a CI run beside it, the stages took 1.5 to 2.6 times as long as
+tree-1 and two CI runs beside it, the stages took 1.5 to 2.6 times as long as
 rel-2's (synthesis 371 s against 208, detailed route 6,027 s against
-2,527), so the run had reached the ECO shift pass
-when this landing was made, and its sign-off has not run. Every stage it
+2,527), so the run was in the ECO func pass when
+this landing was made, and its sign-off has not run. Every stage it
 finished inserted the same cells as rel-1 and rel-2: 1,725 hold buffers at
 tree repair in shift, 404 at global route in shift, 66 setup and 64 hold
 buffers at global route in func (worst setup -1.6 ps, hold +10.0 ps), a
-detailed route to 0 violations, and 1,219 cells in the ECO shift pass.
+detailed route to 0 violations, and 1,219 cells in the ECO shift pass,
+routed again to 0 violations in 5,913 s.
 Its build folder is kept under `/var/cache`, where a later session can
 continue the same call from the last saved stage.
 
@@ -169,7 +170,7 @@ the Python packages.
   global routing gives one of two guides for one clock net on equal input
   with address randomization on (the record of run rel-2). The release
   candidate rel-3 repeats rel-2's buffer counts and slacks through the ECO
-  shift pass, but did not reach its views and sign-off in this session.
+  shift pass, but did not reach its views and sign-off in its session.
 - Hold buffers: 3,484 in rel-1's final layout (1,725 tree repair, 468
   global route, 1,229 ECO shift, 62 ECO func) against 4,715 in full-2 and
   17,938 in eco-2; the aim of under 3,000 is missed after three tries
