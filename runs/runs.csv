@@ -49,3 +49,4 @@ rel-3,ed303a4,eco func,4,107581,,,,,,0,69718,restarted in a new session from the
 hold-1,ed303a4,global route,4,107581,,-0.8,,10.0,0,,69718,hold repair with HB4xp67 delay cells from rel-3's scan order; 1304 + 1 + 139 + 40 = 1484 hold cells through global route against 2193; endpoints under 16 ps at FF in shift 2240 against 2869; 3 threads
 hold-2,ed303a4,tree repair shift,4,107581,,,,7.4,,,69718,hold-1 with scan order skew tolerance 0 ps: order nearly unchanged (2511 leaf links); 1300 hold cells against 1304; stopped
 full-3,af2e6ee,global route shift,4,107581,,,,6.0,,,69718,clean clone and empty build; 1304 + 1 + 139 HB4xp67 hold cells as hold-1; started beside release 1.0's sign-off; continues in a later session
+tree-2,af2e6ee,tree repair shift,4,107581,,,,7.4,,,69718,trial runs/tree-2.cts.patch from full-3 placement at 4 threads: tree spread 34.1 / 29.6 / 29.0 ps SS/TT/FF on the placement estimate against 80.0 / 52.7 / 38.6; g_bank[0] SRAM 75.4 ps after the flop mean; 1419 hold cells against 1304; not in the flow
