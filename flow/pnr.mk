@@ -263,6 +263,7 @@ define eco_pass
 	  $(PNR_SCRIPTS)/eco_extract.tcl \
 	  $(PNR_SCRIPTS)/report.tcl $(PNR_SCRIPTS)/hold.tcl $(PNR_COMMON),$(1) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) \
 	  $(ECO_SETUP_MARGIN) $(ECO_SETUP_PASSES) $(ECO_SLEW_MARGIN) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) \
 	  $(ROUTE_END_ITERATION))); \
 	if $(call up_to_date,$@,$$key); then echo "eco $(1): up to date ($$key)"; exit 0; fi; \
 	rm -f $@.key; echo "eco $(1): running (log $(LOG_DIR)/eco_$(1).log)"; start=$$(date +%s); \

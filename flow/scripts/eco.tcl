@@ -26,7 +26,8 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 require_env {ECO_MODE ECO_INPUT ECO_OUTPUT ECO_SPEF ECO_HOLD_MARGIN ECO_SLEW_MARGIN
-  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION}
+  ECO_SETUP_MARGIN ECO_SETUP_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_END_ITERATION
+  ROUTING_ADJUSTMENT}
 
 set eco_mode $::env(ECO_MODE)
 if {$eco_mode ni {func shift}} {
@@ -95,6 +96,12 @@ foreach inst [[block] getInsts] {
   set before_master([$inst getName]) [[$inst getMaster] getName]
 }
 
+# The incremental global route works on the layers and capacities that
+# made the guides, so it sees the same congestion as the main pass.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
 # ------------------------------------------------------------------
@@ -400,7 +407,22 @@ if {[llength $changed]} {
     }
   }
   global_connect
-  global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco_$eco_mode.rpt]
+
+  # Overflow allowed
+  # In full-3 the shift pass's 730 hold cells left the incremental global
+  # route with overflow (GRT-0116). Every wire is routed again below, and
+  # the pass fails unless that route ends without a violation, so
+  # overflow in the guides is reported here and judged there.
+  set congestion_report [file join $report_dir congestion_eco_$eco_mode.rpt]
+  file delete $congestion_report
+  global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_report
+  set markers 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  puts "eco: $markers congestion markers after the incremental global route"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set drc_report [file join $report_dir route_drc_eco_$eco_mode.rpt]
