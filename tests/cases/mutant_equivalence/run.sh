@@ -9,6 +9,7 @@ OUT=${OUT:-$ROOT/build/mutant_equivalence}
 SEEDS=${SEEDS:-8}
 CYCLES=${CYCLES:-200000}
 PROOF_SECONDS=${PROOF_SECONDS:-900}
+JOBS=${JOBS:-3}
 
 MUTANTS="survivor_99 survivor_102"
 if [ "$1" = "--selftest" ]; then
@@ -82,13 +83,16 @@ for mutant in $MUTANTS; do
         "hierarchy -top engine_miter" "proc" "flatten" "${connects[@]}"
 done
 
-# The proofs take one thread each, the simulations a third.
+# At most JOBS proofs and simulations run at once, the simulations
+# counting as one.
 proofs=""
 [ "$1" = "--selftest" ] || proofs=premise
 for name in $proofs $MUTANTS; do
+    while [ "$(jobs -rp | wc -l)" -ge $(( JOBS > 1 ? JOBS - 1 : 1 )) ]; do wait -n; done
     ( cd "$OUT" && /usr/bin/time -f %e -o proof_$name.seconds sby -f proof_$name.sby > proof_$name.log 2>&1 ) &
     [ $name = premise ] && wait $!
 done
+[ "$JOBS" -gt 1 ] || wait
 
 # ------------------------------------------------------------------
 # Lockstep simulation
