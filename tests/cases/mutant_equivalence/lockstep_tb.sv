@@ -76,6 +76,9 @@ int pixels     = 0;
 int beats      = 0;
 int resets     = 0;
 int apart      = 0;
+int ce_apart   = 0;
+int data_apart = 0;
+int early      = 0;
 
 always @(negedge core_clk, negedge cfg_clk) begin
   if (clean_out !== mutant_out) begin
@@ -97,6 +100,28 @@ always @(posedge core_clk)
   if (u_clean.u_engine.gate_enable !== u_mutant.u_engine.gate_enable
       || u_clean.u_engine.mac_write !== u_mutant.u_engine.mac_write)
     apart++;
+
+// Cycles in which bank 3's SRAM enable and read data differ
+always @(posedge core_clk) begin
+  if (u_clean.g_bank[3].u_bank.u_sram.u_macro.ce_in !== u_mutant.g_bank[3].u_bank.u_sram.u_macro.ce_in)
+    ce_apart++;
+  if (u_clean.g_bank[3].u_bank.u_sram.u_macro.rd_out !== u_mutant.g_bank[3].u_bank.u_sram.u_macro.rd_out)
+    data_apart++;
+end
+
+// The bank proof assumes that no even request reaches a bank in steps 1 to
+// 10 of a pixel, so the clean slice is held to that here.
+wire [7:0] early_request;
+
+for (genvar bank = 0; bank < 8; bank++) begin : g_early
+  assign early_request[bank] = u_clean.g_bank[bank].u_bank.rd_req_valid
+      && !u_clean.g_bank[bank].u_bank.rd_req_odd && !u_clean.g_bank[bank].u_bank.rd_go
+      && u_clean.g_bank[bank].u_bank.step_q >= 5'd1 && u_clean.g_bank[bank].u_bank.step_q <= 5'd10;
+end
+
+always @(posedge core_clk)
+  if (|early_request)
+    early++;
 
 // ==================================================================
 // Random source
@@ -277,8 +302,8 @@ initial begin
     wait (cycles >= max_cycles);
   join_any
 
-  $display("LOCKSTEP %s seed %0d: %0d core cycles, %0d beats, %0d pixels, %0d core resets, %0d engine cycles apart, %0d mismatches",
-           name, seed, cycles, beats, pixels, resets, apart, mismatches);
+  $display("LOCKSTEP %s seed %0d: %0d core cycles, %0d beats, %0d pixels, %0d core resets, %0d engine cycles apart, %0d bank 3 enable cycles apart, %0d bank 3 read data cycles apart, %0d early requests, %0d mismatches",
+           name, seed, cycles, beats, pixels, resets, apart, ce_apart, data_apart, early, mismatches);
   $finish;
 end
 
