@@ -131,7 +131,7 @@ missing files) and must catch each for its reason.
 | `make ir-estimate`, `make ir-final` | static drop with the bump-map sources at placement and on the final database, with a map (`doc/ir_map_vdd.png`) |
 | `make scan-flush` | a pattern through all eight chains of the final netlist, with length and inversion checked |
 | `make four-state` | four-state simulation (Icarus) in which no control output may be unknown after reset |
-| `make mutant-equivalence`, `make mutant-equivalence-selftest` | the two surviving control mutants against the clean RTL, in lockstep simulation with random core resets and in a proof on the engine, and the same with two planted mutants that must be reported as not equivalent |
+| `make mutant-equivalence`, `make mutant-equivalence-selftest` | the two surviving control mutants and survivor 20 against the clean RTL, in lockstep simulation with random core resets and in a proof on the engine or the bank unit, and the same with four planted mutants that must be reported as not equivalent |
 | `make layout-images` | the README pictures |
 
 `build/` is a link to a folder under `/var/cache` on the development
@@ -207,12 +207,20 @@ the Python packages.
   out.
 - In release 1.0's sign-off the draw over all logic caught 29 of 30
   mutants (rel-1's sign-off caught 30 of 30 of its draw). Survivor 20 holds
-  the chip enable of bank 3's SRAM at 1 (rtl/sram_256x128.v:14). The bench
-  sees no change at the outputs, and the mutant is not yet shown
-  equivalent or caught by a better test. A macro whose enable stays on
-  reads every idle cycle, and the bank registers read data only in the
-  cycle after a read it issued, so the change is expected to reach power
-  only; that is reasoning, not a check.
+  the chip enable of bank 3's SRAM at 1 (rtl/sram_256x128.v:14). Run mut20-1
+  of the mutant-equivalence check (commit 6ac9f78) finds it equivalent at
+  the outputs. Lockstep simulation over the eight seeds shows no mismatch
+  in 1,572,665 cycles in which bank 3's enable differs, 1,415,559 of them
+  with different read data. A proof on the bank unit (k-induction, 44 s)
+  shows that both units write alike and that wr_ready and the pixel bus
+  are equal from the last step of a pixel until the next rd_go. It assumes
+  scan_en at 0, as the sign-off simulation holds it, and no even read
+  request in steps 1 to 10 of a pixel, which the lockstep run counts and
+  never sees. After a core reset the bus can differ, because the reset
+  clocks the read registers, but no pixel is taken before the next full
+  pixel has run. Two planted neighbours (bank 3's enable stuck at 0, its
+  read register clocked a cycle early) are reported as not equivalent by
+  both. With scan_en at 0 the mutant changes power only.
 - Two control mutants survive in the draw, below the bar (18 of 20 caught,
   MVBF Slice Specification, section 13.2). Sign-off's proof of each ran out
   of time. `make mutant-equivalence` finds both equivalent at the outputs:
