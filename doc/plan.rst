@@ -622,11 +622,16 @@ test reaches them:
   operation of a window issues by turn 37 of 40 and lands within two turns,
   and every location has its own write enable. Only power changes.
 
-The two control survivors are checked by ``make mutant-equivalence``. It runs
+The three survivors are checked by ``make mutant-equivalence``. It runs
 the clean and the mutated slice in lockstep under random core resets of one
 to three cycles, and it proves on the engine that the mutated gate differs
 only where its slot takes no write and that a stale MAC result lands only in
-an idle slot.
+an idle slot. For the bank 3 enable it proves on the bank unit, with
+``scan_en`` at 0, that the clean and mutated units write alike and drive
+the pixel bus alike from the end of one pixel to the next read. Its
+self-test plants four mutants next to the survivors that change outputs,
+and each must be reported as not equivalent by both the simulation and the
+proof.
 
 The four-state simulation (``make four-state``, Icarus) starts every flop
 unknown, holds both resets and then checks that no control output is unknown

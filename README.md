@@ -227,7 +227,7 @@ the Python packages.
   lockstep simulation of the clean and mutated slice over eight seeds with
   random core resets of one to three cycles shows no mismatch, and a proof
   on the engine shows that the mutated logic changes no write that is
-  read. Its self-test plants two mutants that change outputs and sees both
+  read. Its self-test plants two mutants in the engine that change outputs and sees both
   reported. The proof of survivor 99 took 54 to 815 s in trials against a
   limit of 900 s. The survivors are 99, the core reset synchronizer's
   output held at 1 as the condition that clears `u_engine.u_mac.valid`
