@@ -50,3 +50,7 @@ hold-1,ed303a4,global route,4,107581,,-0.8,,10.0,0,,69718,hold repair with HB4xp
 hold-2,ed303a4,tree repair shift,4,107581,,,,7.4,,,69718,hold-1 with scan order skew tolerance 0 ps: order nearly unchanged (2511 leaf links); 1300 hold cells against 1304; stopped
 full-3,af2e6ee,global route shift,4,107581,,,,6.0,,,69718,clean clone and empty build; 1304 + 1 + 139 HB4xp67 hold cells as hold-1; started beside release 1.0's sign-off; continues in a later session
 tree-2,af2e6ee,tree repair shift,4,107581,,,,7.4,,,69718,trial runs/tree-2.cts.patch from full-3 placement at 4 threads: tree spread 34.1 / 29.6 / 29.0 ps SS/TT/FF on the placement estimate against 80.0 / 52.7 / 38.6; g_bank[0] SRAM 75.4 ps after the flop mean; 1419 hold cells against 1304; not in the flow
+full-3,af2e6ee,global route func,4,107581,,-0.8,,10.0,0,,69718,61 setup buffers and 40 HB4xp67 hold cells; 1484 hold cells through global route as hold-1
+full-3,af2e6ee,detailed route,4,107581,,,,,,0,69718,0 violations in 5811 s at 12 threads
+full-3,af2e6ee,eco shift,4,107581,,,,,,,69718,730 HB4xp67 hold cells (rel-3 1219 BUFx2); incremental global route stopped with GRT-0116; no database saved
+full-3,223ed51,eco shift,4,107581,,,,,,0,69718,same 730 hold cells; incremental global route with overflow allowed (total overflow 1 on M3); whole block routed to 0 violations; 6786 s; 2214 hold cells in the layout; restarted from the saved detailed route

@@ -46,13 +46,29 @@ through sign-off yet:
   database it swapped 7 cells and raised the flow's own setup at SS from
   +1.2 to +16.5 ps with hold unchanged at +8.6 ps.
 
-Run full-3, a clean `make signoff SIGNOFF_ARGS=--record` of af2e6ee (the
-commit that adds both changes) in a fresh clone with an empty build folder,
-was started beside the last checks of release 1.0's sign-off. It was in
-global routing when this landing was made, and its tree repair and the
-shift pass of global routing had inserted the same 1,304, 1 and 139
-HB4xp67 cells as hold-1. Its build folder is kept under `/var/cache`, where a
-later session can continue the same call from the last saved stage.
+Run full-3, a clean `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+with an empty build folder, started at af2e6ee. Its tree repair and global
+route inserted 1,304, 1, 139 and 40 HB4xp67 hold cells (1,484 through
+global route against rel-3's 2,193), with setup -0.8 ps and hold +10.0 ps
+after the func pass of global routing, and its detailed route ended at 0
+violations (5,811 s). The ECO shift pass added 730 hold cells (rel-3:
+1,219) and then stopped with GRT-0116, overflow in the incremental global
+route. Commit 223ed51 lets that route keep overflow, since the whole-block
+detailed route after it must end at 0 violations, and routes it on the
+main pass's layers and adjustment. The run went on at 223ed51 from the
+saved detailed route: the shift pass reported an overflow of 1 (one M3
+edge) and routed to 0 violations in 6,786 s, so the layout holds 2,214
+hold cells before the ECO func pass. That pass was running at this
+landing. The pass's own count of congestion markers read 0 because the
+router wrote no report file, so that count is not a figure. Its build
+folder is kept under `/var/cache`, and the same call continues from the
+last saved stage.
+
+Run tree-2 tried the tree stage again with the SRAM taps kept off trim and
+SRAM driver nets. Its tree spreads over 34.1 / 29.6 / 29.0 ps at SS / TT /
+FF on the tree's estimate against 80.0 / 52.7 / 38.6 ps, but one SRAM
+clock came out 75 ps after the flop mean and the tree repair needed 115
+more hold cells, so it is not in the flow (the record of run tree-2).
 
 ## Targets
 
@@ -175,7 +191,10 @@ the Python packages.
   every link with a slightly late capture clock falls under the ECO's
   13 ps margin after routing (about 1,300 of them in rel-3).
 - core_clk spread at the flops: 70.2 ps at SS (47.4 TT, 40.4 FF) on the
-  routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps. The
+  routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps. Three
+  tries: the tree of full-2 (113.7 to 70.9 ps), tree-1's trial and tree-2's
+  trial, which meets the aim on the tree's estimate (34.1 ps at SS) but
+  puts one SRAM clock 75 ps late and costs 115 hold cells. The
   global route adds no spread (the record of run tree-1). The tree stage
   saves a tree that spreads over 80 ps at SS on its own estimate, where its
   trim reports 26 ps: the SRAM clock drivers, tapped after the trim on
