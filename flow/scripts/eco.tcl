@@ -416,13 +416,18 @@ if {[llength $changed]} {
   set congestion_report [file join $report_dir congestion_eco_$eco_mode.rpt]
   file delete $congestion_report
   global_route -end_incremental -allow_congestion -verbose -congestion_report_file $congestion_report
-  set markers 0
+  # The incremental route writes this report only in some cases (full-3's
+  # shift pass reported an overflow of 1 and wrote none), so a missing
+  # report is said as such, never counted as no congestion; the overflow
+  # table of the route stands in the log above.
   if {[file exists $congestion_report]} {
     set channel [open $congestion_report]
     set markers [regexp -all -line {^violation type} [read $channel]]
     close $channel
+    puts "eco: $markers congestion markers after the incremental global route"
+  } else {
+    puts "eco: no congestion report written by the incremental global route; its overflow table is in the log above"
   }
-  puts "eco: $markers congestion markers after the incremental global route"
 
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set drc_report [file join $report_dir route_drc_eco_$eco_mode.rpt]
