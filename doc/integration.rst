@@ -256,31 +256,33 @@ takes each SRAM at 3 mW. Both figures are given in section 6.
 6 Figures of the Signed-off Layout
 ==================================
 
-The figures below describe the layout of release 1.0 (run rel-3, commit
-ed303a4), which was signed off and from which the hand-off views are
-written. They are renewed with each release.
+The figures below describe the layout in this repository, run full-4
+(views committed at 7f56fd5), which was signed off and from which the
+hand-off views are written. They are renewed with each signed-off run.
+Release 1.0 (run rel-3, commit ed303a4) has the same outline, pins and
+constraints.
 
 ===================================  ==========================================  ======
 Figure                               Value                                       Run
 ===================================  ==========================================  ======
-Power on the workload run, TT        83.7 mW, of which 43.9 mW SRAM              rel-3
-Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.25% (8.7 mV)     rel-3
-Static drop, estimate                VDD 1.85%, VSS 1.70%                        rel-3
-Strap track share M6 / M7            13.1% / 22.1% over the L                    rel-3
-SLVT share                           26.6% of 121,218 logic cells                rel-3
-Utilization                          53.9% over the L                            rel-3
-Worst setup / hold slack             +9.5 ps (SS, func) / +8.6 ps (FF)           rel-3
-Worst slew                           317.4 ps against 320 ps                     rel-3
-core_clk insertion at SS / TT / FF   545.3 / 411.1 / 335.6 ps at the flop mean   rel-3
-Scan chains                          8 chains of 1,707 to 1,708 flops            rel-3
+Power on the workload run, TT        83.6 mW, of which 43.9 mW SRAM              full-4
+Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.25% (8.7 mV)     full-4
+Static drop, estimate                VDD 1.84%, VSS 1.69%                        full-4
+Strap track share M6 / M7            13.1% / 22.1% over the L                    full-4
+SLVT share                           26.9% of 119,990 logic cells                full-4
+Utilization                          53.9% over the L                            full-4
+Worst setup / hold slack             +19.9 ps (SS, func) / +11.2 ps (FF)         full-4
+Worst slew                           306.8 ps against 320 ps                     full-4
+core_clk insertion at SS / TT / FF   543.0 / 408.9 / 333.4 ps at the flop mean   full-4
+Scan chains                          8 chains of 1,707 to 1,708 flops            full-4
 ===================================  ==========================================  ======
 
 The map below gives the VDD drop of the estimate over the block, from
-``make ir-final`` on the final database of run rel-3. The worst point,
-12.98 mV, lies in the west half of the lower arm.
+``make ir-final`` on the final database of run full-4. The worst point,
+12.91 mV at (281.8, 24.0) um, lies in the east half of the lower arm.
 
 .. image:: ir_map_vdd.png
-   :alt: static VDD drop over the block, run rel-3
+   :alt: static VDD drop over the block, run full-4
    :width: 100%
 
 7 Hand-off Views
@@ -292,9 +294,10 @@ The map below gives the VDD drop of the estimate over the block, from
 ``make views`` writes every view from the final database into
 ``build/mvbf_slice/views/``, and ``make views-update`` copies the abstract,
 the timing models, the constraints and the bump feed points into ``views/``.
-Sign-off compares each committed view with the one just built. The views
-in ``views/`` were written by run rel-2, and run rel-3 (release 1.0) built
-the same files.
+Sign-off compares each committed view with the one just built. The
+Liberty models in ``views/`` were written by run full-4; the abstract, the
+constraints and the bump feed points are the files that runs rel-2 and
+rel-3 (release 1.0) wrote, and full-4 built them unchanged.
 The layout, netlists, parasitics and chain list are taken from the build
 folder. The table gives each view and how it is read.
 
@@ -409,10 +412,10 @@ Cell count              107,581 logic cells at synthesis (run synth-6) against t
                         specification's planned size of about 52,000. The limit of 104,000
                         is met, and the outline is sized for the real count.
 DRC                     Sign-off runs the deck on a sample of 143 of the die's 714 windows
-                        (run rel-3). The kit has no antenna rules, so antennas are not
-                        checked.
+                        (runs rel-3 and full-4). The kit has no antenna rules, so
+                        antennas are not checked.
 RTL equivalence         4 of 42,237 compare points rest on 20,000 cycles of random
-                        simulation, not on a proof (run rel-3).
+                        simulation, not on a proof (runs rel-3 and full-4).
 Power                   The activity comes from a simulation without cell delays, so
                         glitch power is left out of the power and the drop.
 SRAM                    The SRAM has a typical view only. Its timing carries a 10% derate
@@ -430,9 +433,9 @@ Shift models            The ``shift`` models have no arcs for ports whose regist
                         outputs), because OpenSTA passes no clock through a gate whose
                         test enable is held high.
 Scan capture            Not a signed-off mode (section 2.1).
-Timing model check      On the views of run rel-3 every port of the func and shift models
+Timing model check      On the views of run full-4 every port of the func and shift models
                         at SS and FF is within the check's tolerance of 3 ps + 2% of the
-                        path delay (worst 0.44 of it). The tolerance admits optimistic
+                        path delay (worst 0.43 of it). The tolerance admits optimistic
                         errors of up to 2.7 ps of hold (``scan_in[7]``, func, SS) and
                         2.2 ps of setup (``s_axis_tdata[0]``, func, SS) (run rel-1).
 Margins                 Setup, hold and slew margins are thin (section 6).

@@ -54,3 +54,10 @@ full-3,af2e6ee,global route func,4,107581,,-0.8,,10.0,0,,69718,61 setup buffers 
 full-3,af2e6ee,detailed route,4,107581,,,,,,0,69718,0 violations in 5811 s at 12 threads
 full-3,af2e6ee,eco shift,4,107581,,,,,,,69718,730 HB4xp67 hold cells (rel-3 1219 BUFx2); incremental global route stopped with GRT-0116; no database saved
 full-3,223ed51,eco shift,4,107581,,,,,,0,69718,same 730 hold cells; incremental global route with overflow allowed (total overflow 1 on M3); whole block routed to 0 violations; 6786 s; 2214 hold cells in the layout; restarted from the saved detailed route
+full-3,223ed51,eco func,4,107581,,,,,,,69718,not run: the build folder was lost with the machine before the pass; the run was taken up again from synthesis as full-4
+full-4,7115876,global route,4,107581,,-0.8,,10.0,0,,69718,clean clone and empty build at eadaf57 brought to 7115876 during synthesis; 1304 + 1 + 139 + 40 HB4xp67 hold cells as full-3
+full-4,7115876,detailed route,4,107581,,,,,,0,69718,0 violations in 2971 s at 12 threads
+full-4,7115876,eco shift,4,107581,,,,,,0,69718,730 HB4xp67 hold cells (821 endpoints under 13 ps); incremental global route overflow 1 (no congestion report written); whole block routed to 0 violations in 3161 s
+full-4,7115876,eco func,4,107581,,15.1,,13.0,0,0,69718,from +9.2 ps: 4 slew buffers in 3 nets; 2 Vt swaps and 1 pin swap for setup; 66 HB4xp67 hold cells; whole block routed to 0 violations in 3332 s; slacks on the pass's own view
+full-4,7115876,eco vt,4,107581,,17.9,,11.1,,,69718,4 cells swapped to SLVT on the final route; setup from +0.6 ps on the new extraction; 368 s
+full-4,7f56fd5,sign-off,4,107581,16946,19.9,0,11.2,,0,69718,SIGNOFF PASS (29 checks); own checks 6 of 6; 2280 hold cells; spread 70.9 ps at SS; worst slew 306.8 ps of 320; 119990 logic cells in the layout; 83.6 mW; views committed as 7f56fd5 after the make call was stopped once past the views

@@ -14,91 +14,72 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-Release 1.0 is commit ed303a4, tagged `v1.0`. Its layout, views and
-sign-off come from run rel-3, a fresh clone of ed303a4 with an empty build
-folder, in which one call of `make signoff SIGNOFF_ARGS=--record` ran from
-synthesis to the verdict. The session that started it ended during the ECO
-func pass, and the same call was started again from the last saved stage
-(the record of release 1.0). It ended in
+The layout, views and sign-off figures in this repository come from run
+full-4 (the record of run full-4): a fresh clone with the locked limits
+beside it and an empty build folder, in which `make signoff
+SIGNOFF_ARGS=--record` ran from synthesis to the views at commit 7115876,
+stopped once so that the Liberty views it built could be committed
+(7f56fd5), and was then called again, with every stage up to date by its
+key, for the own checks and `signoff run`. It ended in
 
     signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-with the locked limits in place, the pending list empty and all six own
-checks passed, and `signoff run --release` on the same build ended in
+with the pending list empty and the `die_area` goal passing at
+69,718.3 um2. Against release 1.0 (commit ed303a4, tag `v1.0`, run rel-3)
+the flow now repairs hold with the kit's delay cells, lets the ECO passes'
+incremental global route keep overflow that the whole-block detailed route
+then clears, and ends with a threshold-swap stage on the final route:
 
-    SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+| Figure | rel-3 (release 1.0) | full-4 |
+|---|---|---|
+| Setup, func at SS (sign-off / flow) | +9.5 / +1.2 ps | +19.9 / +17.9 ps |
+| Hold at SS / TT / FF | +34.0 / +20.0 / +8.6 ps | +34.1 / +20.2 / +11.2 ps |
+| Hold cells in the layout | 3,502 BUFx2 | 2,280 HB4xp67 |
+| Logic cells in the layout | 121,218 | 119,990 |
+| Worst slew (limit 320 ps) | 317.4 ps | 306.8 ps |
+| Power at TT, static drop VDD / VSS | 83.66 mW, 1.48% / 1.25% | 83.58 mW, 1.48% / 1.25% |
+| core_clk spread SS / TT / FF | 70.4 / 47.7 / 39.9 ps | 70.9 / 47.8 / 37.8 ps |
+| Detailed route, ECO shift, ECO func (rel-3 on a slower, shared machine) | 6,027, 5,913, 6,743 s | 2,971, 3,161, 3,332 s |
 
-Rel-3 repeats rel-2's layout: every repair inserted the same cells, and
-all 16 committed views equal the ones it built. Setup is +9.5 ps at SS and
-hold +34.0 / +20.0 / +8.6 ps at SS / TT / FF.
-
-The flow after release 1.0 carries two changes that no clean run has taken
-through sign-off yet:
-
-- Hold repair uses the kit's delay cells HB1xp67 to HB4xp67, which the
-  dont-use pattern for weak drives had barred. Run hold-1 repeated rel-3's
-  tree repair and global route with them: 1,484 hold cells through global
-  route against 2,193, with setup and hold after each stage within 1 ps of
-  rel-3's (the record of run hold-1).
-- A last ECO stage (`5_5_eco_vt.odb`) swaps cells on the failing setup
-  paths of the final route to a faster threshold flavour of the same
-  outline, so that no cell moves and no wire changes. On rel-3's routed
-  database it swapped 7 cells and raised the flow's own setup at SS from
-  +1.2 to +16.5 ps with hold unchanged at +8.6 ps.
-
-Run full-3, a clean `make signoff SIGNOFF_ARGS=--record` in a fresh clone
-with an empty build folder, started at af2e6ee. Its tree repair and global
-route inserted 1,304, 1, 139 and 40 HB4xp67 hold cells (1,484 through
-global route against rel-3's 2,193), with setup -0.8 ps and hold +10.0 ps
-after the func pass of global routing, and its detailed route ended at 0
-violations (5,811 s). The ECO shift pass added 730 hold cells (rel-3:
-1,219) and then stopped with GRT-0116, overflow in the incremental global
-route. Commit 223ed51 lets that route keep overflow, since the whole-block
-detailed route after it must end at 0 violations, and routes it on the
-main pass's layers and adjustment. The run went on at 223ed51 from the
-saved detailed route: the shift pass reported an overflow of 1 (one M3
-edge) and routed to 0 violations in 6,786 s, so the layout holds 2,214
-hold cells before the ECO func pass. That pass was running at this
-landing. The pass's own count of congestion markers read 0 because the
-router wrote no report file, so that count is not a figure. Its build
-folder is kept under `/var/cache`, and the same call continues from the
-last saved stage.
-
-Run tree-2 tried the tree stage again with the SRAM taps kept off trim and
-SRAM driver nets. Its tree spreads over 34.1 / 29.6 / 29.0 ps at SS / TT /
-FF on the tree's estimate against 80.0 / 52.7 / 38.6 ps, but one SRAM
-clock came out 75 ps after the flop mean and the tree repair needed 115
-more hold cells, so it is not in the flow (the record of run tree-2).
+Every stage of full-4 through the ECO shift pass repeated run full-3, an
+earlier clean run of the same flow whose build folder was lost before its
+ECO func pass. Full-3 showed two faults that commits 223ed51 and 7115876
+fixed: its ECO shift pass stopped with GRT-0116 on the overflow of its
+incremental global route, and the pass then printed "0 congestion markers"
+where the router had written no report. The pass now says that no report
+was written and points to the route's overflow table (1 in the shift pass,
+0 in the func pass).
 
 ## Targets
 
 The table gives each target of the specification against the measured
-figure, with the run and commit that made it. Release 1.0 is run rel-3.
+figure, with the run and commit that made it. Full-4's figures are of the
+layout in this repository; release 1.0 is run rel-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +9.5 ps at SS in func (`g_bank[6]` accumulator, `step_q[4]` into `acc_q[21]`); the flow's own extraction reads +1.2 ps | rel-3 (release 1.0), ed303a4 |
-| Hold at SS, TT and FF | met | met: worst +34.0 / +20.0 / +8.6 ps at SS / TT / FF, both modes | rel-3 (release 1.0), ed303a4 |
-| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | rel-3 (release 1.0), ed303a4 |
-| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | rel-3 (release 1.0), ed303a4 |
-| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | rel-3 (release 1.0), ed303a4 |
-| Clock tree | built, port registers near the mean | core_clk flops 519.1 to 589.5 ps at SS (spread 70.4 ps, 47.7 at TT, 39.9 at FF), SRAM clock pins 22 to 74 ps ahead of the mean by design | rel-3 (release 1.0), ed303a4 |
-| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | rel-3 (release 1.0), ed303a4 |
-| Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%); die_area goal (at most 69,720 um2) passes at 69,718 um2 | rel-3 (release 1.0), ed303a4 |
-| Starting utilization | 52% | 51.9% over the L at synthesis, 53.9% in the final layout | rel-3 (release 1.0), ed303a4 |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +19.9 ps at SS in func (`u_cov/sample_q[34]` into `u_cov/g_lag[2].u_mult/a_q[31]`); the flow's own extraction reads +17.9 ps | full-4, 7f56fd5 |
+| Hold at SS, TT and FF | met | met: worst +34.1 / +20.2 / +11.2 ps at SS / TT / FF, both modes | full-4, 7f56fd5 |
+| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-4, 7f56fd5 |
+| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-4, 7f56fd5 |
+| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-4, 7f56fd5 |
+| Clock tree | built, port registers near the mean | core_clk flops 516.2 to 587.1 ps at SS (spread 70.9 ps, 47.8 at TT, 37.8 at FF), SRAM clock pins 22 to 75 ps ahead of the mean by design | full-4, 7f56fd5 |
+| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | full-4, 7f56fd5 |
+| Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%); die_area goal (at most 69,720 um2) passes at 69,718 um2 | full-4, 7f56fd5 |
+| Starting utilization | 52% | 51.9% over the L at synthesis, 53.9% in the final layout | full-4, 7f56fd5 |
 | Pin edges and layers | by interface, M4 and M5 | all 201 signal pins on their edges and layers | full-1, 04ca262 |
-| SLVT share | at most 35% | 26.6% of 121,218 logic cells | rel-3 (release 1.0), ed303a4 |
-| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | rel-3 (release 1.0), ed303a4 |
-| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.25% in sign-off at 83.7 mW, fed at the bump plan's points; own estimate 1.85% / 1.70% | rel-3 (release 1.0), ed303a4 |
-| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 121,573 signal nets, 0 shorts, 0 violations, 765,696 um of wire), `drc` (258 rules on 143 of 714 windows) and `lvs` passed | rel-3 (release 1.0), ed303a4 |
+| SLVT share | at most 35% | 26.9% of 119,990 logic cells | full-4, 7f56fd5 |
+| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | full-4, 7f56fd5 |
+| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.25% in sign-off at 83.6 mW, fed at the bump plan's points; own estimate 1.84% / 1.69% | full-4, 7f56fd5 |
+| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 120,345 signal nets, 0 shorts, 0 violations, 765,285 um of wire), `drc` (258 rules on 143 of 714 windows) and `lvs` passed | full-4, 7f56fd5 |
 | Cell count | about 52,000 | 107,581 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | synth-6, 4f4ae08 |
 | Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles, `SUBARRAY_LEN` = 4 | so-final2, 4f4ae08 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 29 of 30 (survivor 20, see below), 18 of 20 | rel-3 (release 1.0), ed303a4 |
-| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | rel-3 (release 1.0), ed303a4 |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 30 of 30 (20 and 26 set aside by rule and redrawn), 18 of 20 | full-4, 7f56fd5 |
+| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | full-4, 7f56fd5 |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 317.4 ps (limit 320), worst load 19.08 of 23.04 fF; neither Liberty nor the SDC limits fanout | rel-3 (release 1.0), ed303a4 |
-| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.44 of its tolerance) | rel-3 (release 1.0), ed303a4 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 6 of 6 passed; `--release` SIGNOFF PASS, 30 passed, `record` 22 of 22 | rel-3 (release 1.0), ed303a4 |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 306.8 ps (limit 320), worst load 19.15 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-4, 7f56fd5 |
+| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.43 of its tolerance) | full-4, 7f56fd5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 6 of 6 passed | full-4, 7f56fd5 |
 
 ## Hand-off views
 
@@ -120,7 +101,7 @@ section 7, say how each view is read.
 | Scan chain order with `scan_in` and `scan_out` of each chain | `mvbf_slice_scan.txt` | built only |
 
 The Liberty models are checked against the flat netlist and its SPEF by
-`make timing-model` (an own check of `make signoff`); on rel-1's views every
+`make timing-model` (an own check of `make signoff`); on full-4's views every
 port of both modes passes at SS and FF. `make timing-model-selftest` plants
 seven faults (a removed arc, a moved delay, a removed port and broken or
 missing files) and must catch each for its reason.
@@ -175,44 +156,37 @@ the Python packages.
 
 ## Open and known weak
 
-- The flow after release 1.0 (hold delay cells, threshold-swap ECO stage)
-  has not been through a clean run to sign-off. Its figures so far come
-  from hold-1, which stopped after global route, and from the new stage
-  run on rel-3's routed database.
-- Hold buffers: 3,502 in release 1.0's final layout (1,725 tree repair,
-  468 global route, 1,219 ECO shift, 90 ECO func) against 17,938 in eco-2;
-  the aim of under 3,000 is missed after three tries in full runs (repair
-  one mode a session in full-2, M5 clock wires in the tree repair in rel-1,
-  a tighter tree in tree-1). The fourth, the kit's delay cells (hold-1),
-  cuts the count through global route from 2,193 to 1,484 and would give
-  about 2,500 in all if the ECO shift pass scales with the endpoints under
-  16 ps, which is an estimate. What limits the count is the scan links: a
-  link within one clock leaf keeps about 16 to 20 ps of hold at FF, so
-  every link with a slightly late capture clock falls under the ECO's
-  13 ps margin after routing (about 1,300 of them in rel-3).
-- core_clk spread at the flops: 70.2 ps at SS (47.4 TT, 40.4 FF) on the
-  routed tree, against 113.7 ps in eco-2 and an aim of about 50 ps. Three
-  tries: the tree of full-2 (113.7 to 70.9 ps), tree-1's trial and tree-2's
-  trial, which meets the aim on the tree's estimate (34.1 ps at SS) but
-  puts one SRAM clock 75 ps late and costs 115 hold cells. The
-  global route adds no spread (the record of run tree-1). The tree stage
-  saves a tree that spreads over 80 ps at SS on its own estimate, where its
-  trim reports 26 ps: the SRAM clock drivers, tapped after the trim on
-  three trim buffers, add 19 ps, and the legalization or the trim's timing
-  session the remaining 35 ps, not split yet. Tree-1's trial met the aim
-  at global route (35.1 ps at SS) but has a known defect in its second SRAM
-  tap and costs hold buffers, so it is not in the flow.
-- Margins: setup +9.5 ps at SS in release 1.0's sign-off, and +1.2 ps on
-  the flow's own extraction, under the +15.1 ps kept from eco-2; the ECO
-  func pass reached +18.4 ps on its own view before routing the whole block
-  again. The threshold-swap stage addresses this after release 1.0. Hold
-  is +8.6 ps at FF. The worst slew in rel-1 is 317.6 ps against 320 ps, on
-  an input of a placement buffer in an engine slot.
-- Detailed routing after global route, and the whole-block route of each
-  ECO pass, leave the engine slots' long nets with slews of up to 367 ps
-  on extracted wires (45 pins in rel-1 after detailed routing); the ECO
-  func pass repairs them, the flow before routing does not yet size such
-  drivers (the record of run full-2, section 4.4).
+- Hold cells: 2,280 in full-4's layout (1,304 and 1 in the tree repair,
+  139 and 40 at global route, 730 and 66 in the ECO passes), under the aim
+  of 3,000, against 17,938 in eco-2 and 3,502 in release 1.0. The ECO
+  shift pass still adds 730: the scan links within one clock leaf keep
+  about 16 to 20 ps of hold at FF on the global route's estimate, and the
+  routed wires put 821 endpoints under the pass's 13 ps margin.
+- core_clk spread at the flops: 70.9 ps at SS (47.8 TT, 37.8 FF) in
+  full-4, against 113.7 ps in eco-2 and an aim of about 50 ps, missed
+  after three tries: the tree of full-2 (113.7 to 70.9 ps), and the trials
+  tree-1 and tree-2, which met the aim on the tree's estimate (35.1 and
+  34.1 ps at SS) but put one SRAM clock late and cost hold cells, so
+  neither is in the flow. What limits it is the tree stage's trim: the
+  saved tree spreads over 80 ps at SS on its own estimate where the trim
+  reports 26 ps; the SRAM clock drivers, tapped after the trim, add
+  19 ps, and the legalization or the trim's timing session the remaining
+  35 ps, not split yet. The global route adds no spread (the record of
+  run tree-1).
+- Electrical: the ECO func pass of full-4 still repaired slew on the
+  routed wires, four buffers in three nets in and beside engine slot 1
+  (worst 373.6 ps against 320 ps, on the loads of `u_engine/_00052_`, a
+  NOR2x2 with 16 loads). The flow before routing does not yet size a
+  weak driver on a long net with many loads for the detour and via
+  stacks of its routed wire (the records of runs full-2, section 4.4, and
+  full-4, section 4.4). After the ECO passes the worst slew is 306.8 ps.
+- Margins are met in full-4: setup +19.9 ps at SS in sign-off (+17.9 ps
+  on the flow's extraction) against the +15.1 ps kept from eco-2, hold
+  +11.2 ps at FF against +8.0 ps. The setup rests on the threshold-swap
+  stage, which raised the flow's figure from +0.6 to +17.9 ps with four
+  swaps.
+- Release 1.0 (tag `v1.0`) is rel-3's layout; the views and figures of
+  this repository are full-4's.
 - Cell count: 107,581 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
@@ -224,8 +198,10 @@ the Python packages.
 - SRAM power and drop rest on the SRAM's stated power (typical view only);
   activity comes from a run without cell delays, so glitch power is left
   out.
-- In release 1.0's sign-off the draw over all logic caught 29 of 30
-  mutants (rel-1's sign-off caught 30 of 30 of its draw). Survivor 20 holds
+- In full-4's sign-off the draw over all logic caught 30 of 30 mutants,
+  with mutants 20 and 26 set aside by the sign-off's rule (a change of a
+  RAM's idle pins, unused reads, order of words or scan mode) and redrawn.
+  In release 1.0's sign-off the draw caught 29 of 30. Survivor 20 holds
   the chip enable of bank 3's SRAM at 1 (rtl/sram_256x128.v:14). Run mut20-1
   of the mutant-equivalence check (commit 6ac9f78) finds it equivalent at
   the outputs. Lockstep simulation over the eight seeds shows no mismatch
@@ -246,8 +222,8 @@ the Python packages.
   lockstep simulation of the clean and mutated slice over eight seeds with
   random core resets of one to three cycles shows no mismatch, and a proof
   on the engine shows that the mutated logic changes no write that is
-  read. Its self-test plants two mutants in the engine that change outputs and sees both
-  reported. The proof of survivor 99 took 54 to 815 s in trials against a
+  read. Its self-test plants four mutants that change outputs, two in the
+  engine and two in the bank unit, and sees each reported. The proof of survivor 99 took 54 to 815 s in trials against a
   limit of 900 s. The survivors are 99, the core reset synchronizer's
   output held at 1 as the condition that clears `u_engine.u_mac.valid`
   (rtl/engine_mac.v:42), and 102, a slot's clock gate enable held on
