@@ -61,3 +61,4 @@ full-4,7115876,eco shift,4,107581,,,,,,0,69718,730 HB4xp67 hold cells (821 endpo
 full-4,7115876,eco func,4,107581,,15.1,,13.0,0,0,69718,from +9.2 ps: 4 slew buffers in 3 nets; 2 Vt swaps and 1 pin swap for setup; 66 HB4xp67 hold cells; whole block routed to 0 violations in 3332 s; slacks on the pass's own view
 full-4,7115876,eco vt,4,107581,,17.9,,11.1,,,69718,4 cells swapped to SLVT on the final route; setup from +0.6 ps on the new extraction; 368 s
 full-4,7f56fd5,sign-off,4,107581,16946,19.9,0,11.2,,0,69718,SIGNOFF PASS (29 checks); own checks 6 of 6; 2280 hold cells; spread 70.9 ps at SS; worst slew 306.8 ps of 320; 119990 logic cells in the layout; 83.6 mW; views committed as 7f56fd5 after the make call was stopped once past the views
+full-4,8cfc80d,release,4,107581,16946,19.9,0,11.2,,0,69718,signoff run --release -j 8 on full-4's build: SIGNOFF PASS (30 checks; record 22 of 22); release 1.1

@@ -14,7 +14,8 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-The layout, views and sign-off figures in this repository come from run
+Release 1.1 is tagged `v1.1` (the record of release 1.1). Its layout,
+views and sign-off figures, the ones in this repository, come from run
 full-4 (the record of run full-4): a fresh clone with the locked limits
 beside it and an empty build folder, in which `make signoff
 SIGNOFF_ARGS=--record` ran from synthesis to the views at commit 7115876,
@@ -25,7 +26,12 @@ key, for the own checks and `signoff run`. It ended in
     signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with the pending list empty and the `die_area` goal passing at
-69,718.3 um2. Against release 1.0 (commit ed303a4, tag `v1.0`, run rel-3)
+69,718.3 um2, and `signoff run --release` on the same build (commit
+8cfc80d) ended in
+
+    SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Against release 1.0 (commit ed303a4, tag `v1.0`, run rel-3)
 the flow now repairs hold with the kit's delay cells, lets the ECO passes'
 incremental global route keep overflow that the whole-block detailed route
 then clears, and ends with a threshold-swap stage on the final route:
@@ -54,7 +60,7 @@ was written and points to the route's overflow table (1 in the shift pass,
 
 The table gives each target of the specification against the measured
 figure, with the run and commit that made it. Full-4's figures are of the
-layout in this repository; release 1.0 is run rel-3.
+layout in this repository (release 1.1); release 1.0 is run rel-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -79,7 +85,7 @@ layout in this repository; release 1.0 is run rel-3.
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 306.8 ps (limit 320), worst load 19.15 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-4, 7f56fd5 |
 | Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.43 of its tolerance) | full-4, 7f56fd5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 6 of 6 passed | full-4, 7f56fd5 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 6 of 6 passed; `--release` SIGNOFF PASS, 30 passed, `record` 22 of 22 | full-4, 7f56fd5 and 8cfc80d |
 
 ## Hand-off views
 
@@ -185,8 +191,8 @@ the Python packages.
   +11.2 ps at FF against +8.0 ps. The setup rests on the threshold-swap
   stage, which raised the flow's figure from +0.6 to +17.9 ps with four
   swaps.
-- Release 1.0 (tag `v1.0`) is rel-3's layout; the views and figures of
-  this repository are full-4's.
+- Release 1.0 (tag `v1.0`) is rel-3's layout; release 1.1 (tag `v1.1`)
+  and the views and figures of this repository are full-4's.
 - Cell count: 107,581 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
