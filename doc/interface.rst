@@ -253,6 +253,16 @@ a reset               either reset ends. The access completes once both
                       domains are out of reset.
 ====================  =========================================================
 
+The register port sees a core reset through a two-flop synchronizer, and the
+core sees the end of an access through another, so an access that ends close
+to a core reset can fall on either side of it. This applies to an access
+whose ``cfg_ack`` rises from two ``core_clk`` cycles before the core reset
+takes effect up to one ``core_clk`` cycle after the reset ends. Its
+``cfg_ack`` can rise while the reset holds, a write can be undone by the
+reset or applied again after it, and a read can return the value from before
+the reset. Every other access in flight waits for the reset as the table
+gives, and each access still gets exactly one ``cfg_ack``.
+
 6 Collisions
 ============
 

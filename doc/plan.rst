@@ -362,11 +362,13 @@ Each domain has its own active-low reset, synchronized by two flops in that
 domain. Flops use synchronous reset, because the kit has no scan flop with an
 asynchronous reset. The clock gate wrapper opens its gate while the domain's
 synchronized reset is asserted, so a synchronous reset reaches every gated
-flop. While a domain is in reset its ports accept nothing.
+flop. While a domain is in reset its ports accept nothing. The register port
+is the one exception, because it sees a core reset only through a
+synchronizer (interface specification, section 5).
 
-The only crossings are the register-port handshake (request and acknowledge
-levels through two-flop synchronizers, with the held request and the held
-read data as qualified data) and the two resets.
+The only crossings are the register-port handshake (request, acknowledge and
+core reset levels through two-flop synchronizers, with the held request and
+the held read data as qualified data) and the two resets.
 
 8 Test and Clock Gating
 =======================

@@ -18,13 +18,15 @@ module config_port (
     output reg  [7:0]  xreq_addr,
     output reg  [31:0] xreq_wdata,
     input  wire        xack_level,
-    input  wire [31:0] xack_rdata
+    input  wire [31:0] xack_rdata,
+    input  wire        xreset_level
 );
 
     // ------------------------------------------------------------------
     // Handshake, register-port side
     // ------------------------------------------------------------------
     wire acknowledge;
+    wire core_reset;
 
     sync_2ff u_ack_sync (
         .clk (clk),
@@ -33,11 +35,20 @@ module config_port (
         .q   (acknowledge)
     );
 
+    sync_2ff u_hold_sync (
+        .clk (clk),
+        .rst (rst),
+        .d   (xreset_level),
+        .q   (core_reset)
+    );
+
     // A new access waits for the previous acknowledge to fall. After a port
     // reset this relies on the core dropping xack_level within one cfg_clk
     // cycle, which holds because core_clk is 8.75 times faster.
+    // An access is not completed while the core is seen in reset, since the
+    // core performs it again after the reset.
     wire start = cfg_req & ~xreq_level & ~acknowledge;
-    wire done  = xreq_level & acknowledge;
+    wire done  = xreq_level & acknowledge & ~core_reset;
 
     always @(posedge clk) begin
         if (rst) begin

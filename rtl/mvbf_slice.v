@@ -75,6 +75,7 @@ module mvbf_slice (
     wire [31:0]                       xreq_wdata;
     wire                              xack_level;
     wire [31:0]                       xack_rdata;
+    wire                              xreset_level;
 
     wire [7:0]                        act_pixels;
     wire [15:0]                       act_load;
@@ -90,43 +91,45 @@ module mvbf_slice (
     wire                              bad_tile;
 
     config_port u_cfg (
-        .clk        (cfg_clk_int),
-        .rst        (cfg_rst),
-        .cfg_req    (cfg_req),
-        .cfg_we     (cfg_we),
-        .cfg_addr   (cfg_addr),
-        .cfg_wdata  (cfg_wdata),
-        .cfg_ack    (cfg_ack),
-        .cfg_rdata  (cfg_rdata),
-        .xreq_level (xreq_level),
-        .xreq_we    (xreq_we),
-        .xreq_addr  (xreq_addr),
-        .xreq_wdata (xreq_wdata),
-        .xack_level (xack_level),
-        .xack_rdata (xack_rdata)
+        .clk          (cfg_clk_int),
+        .rst          (cfg_rst),
+        .cfg_req      (cfg_req),
+        .cfg_we       (cfg_we),
+        .cfg_addr     (cfg_addr),
+        .cfg_wdata    (cfg_wdata),
+        .cfg_ack      (cfg_ack),
+        .cfg_rdata    (cfg_rdata),
+        .xreq_level   (xreq_level),
+        .xreq_we      (xreq_we),
+        .xreq_addr    (xreq_addr),
+        .xreq_wdata   (xreq_wdata),
+        .xack_level   (xack_level),
+        .xack_rdata   (xack_rdata),
+        .xreset_level (xreset_level)
     );
 
     register_file u_regs (
-        .clk         (core_clk),
-        .rst         (core_rst),
-        .scan_en     (scan_en),
-        .xreq_level  (xreq_level),
-        .xreq_we     (xreq_we),
-        .xreq_addr   (xreq_addr),
-        .xreq_wdata  (xreq_wdata),
-        .xack_level  (xack_level),
-        .xack_rdata  (xack_rdata),
-        .frame_start (frame_start),
-        .miss_count  (miss_count),
-        .bad_tile    (bad_tile),
-        .act_pixels  (act_pixels),
-        .act_load    (act_load),
-        .act_z0      (act_z0),
-        .act_dz      (act_dz),
-        .act_x0      (act_x0),
-        .act_dx      (act_dx),
-        .act_cos     (act_cos),
-        .act_sin     (act_sin)
+        .clk          (core_clk),
+        .rst          (core_rst),
+        .scan_en      (scan_en),
+        .xreq_level   (xreq_level),
+        .xreq_we      (xreq_we),
+        .xreq_addr    (xreq_addr),
+        .xreq_wdata   (xreq_wdata),
+        .xack_level   (xack_level),
+        .xack_rdata   (xack_rdata),
+        .xreset_level (xreset_level),
+        .frame_start  (frame_start),
+        .miss_count   (miss_count),
+        .bad_tile     (bad_tile),
+        .act_pixels   (act_pixels),
+        .act_load     (act_load),
+        .act_z0       (act_z0),
+        .act_dz       (act_dz),
+        .act_x0       (act_x0),
+        .act_dx       (act_dx),
+        .act_cos      (act_cos),
+        .act_sin      (act_sin)
     );
 
     // ------------------------------------------------------------------

@@ -13,6 +13,7 @@ module register_file (
     input  wire [31:0]        xreq_wdata,
     output reg                xack_level,
     output reg  [31:0]        xack_rdata,
+    output reg                xreset_level,
 
     input  wire               frame_start,
     input  wire [4:0]         miss_count,
@@ -57,9 +58,10 @@ module register_file (
     // Handshake, core side
     // ------------------------------------------------------------------
     // The request synchronizer and xack_level keep running through a core
-    // reset, which only holds off the access. Resetting them could withdraw an
-    // acknowledge the port has already seen and raise it again for the same
-    // request.
+    // reset, so an acknowledge the port has seen is never withdrawn. An access
+    // still requested in the last cycle of the reset is performed again in
+    // the first cycle after it, and xreset_level keeps the port from
+    // completing it while the reset holds.
     wire request;
 
     sync_2ff u_req_sync (
@@ -69,7 +71,9 @@ module register_file (
         .q   (request)
     );
 
-    wire access = request & ~xack_level & ~rst;
+    reg redo;
+
+    wire access = ~rst & ((request & ~xack_level) | redo);
     wire write  = access & xreq_we;
 
     always @(posedge clk) begin
@@ -78,6 +82,11 @@ module register_file (
         end else if (!request) begin
             xack_level <= 1'b0;
         end
+    end
+
+    always @(posedge clk) begin
+        redo         <= rst & xack_level & request;
+        xreset_level <= rst;
     end
 
     // Write decode

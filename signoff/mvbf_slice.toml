@@ -78,6 +78,12 @@ to     = ["u_cfg.u_ack_sync.stage1_q"]
 reason = "acknowledge level, held until the request falls, into the register port's two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xreset_level"]
+to     = ["u_cfg.u_hold_sync.stage1_q"]
+reason = "core reset level, which holds the port's completion off, into the register port's two-flop synchronizer"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.xreq_we", "u_cfg.xreq_addr", "u_cfg.xreq_wdata"]
 reason = "request fields load with the rise of xreq_level and hold until the acknowledge has fallen, and the core reads them only after the synchronized request"
@@ -85,7 +91,7 @@ reason = "request fields load with the rise of xreq_level and hold until the ack
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.xack_rdata"]
-reason = "read data loads with the rise of xack_level and holds until the next access, and the port takes it only after the synchronized acknowledge"
+reason = "read data loads with the rise of xack_level, and again in the cycle after a core reset, and the port takes it only after the synchronized acknowledge with no core reset seen"
 
 [[crossing]]
 scheme = "reset"
