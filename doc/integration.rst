@@ -427,11 +427,6 @@ Hold at the outputs     Each model holds a single clock-to-output table, the lat
                         optimistic.
 Setup and hold checks   The models' setup and hold constraints are scalars taken at one
                         input slew, so a slower driver at a pin is not seen.
-Shift models            The ``shift`` models have no arcs for ports whose registers sit
-                        behind a clock gate (``m_axis_tdata``, ``m_axis_tlast``,
-                        ``m_axis_tuser``, ``scan_in[2:0]`` and seven of the eight scan
-                        outputs), because OpenSTA passes no clock through a gate whose
-                        test enable is held high.
 Scan capture            Not a signed-off mode (section 2.1).
 Timing model check      On the views of run full-4 every port of the func and shift models
                         at SS and FF is within the check's tolerance of 3 ps + 2% of the

@@ -105,6 +105,9 @@ header where a data beat is expected           discard to the next angle 0 heade
 ``s_axis_tlast`` low on the tile's last beat   tile ends there
 =============================================  =================================
 
+During a discard the packer waits for a tile start, so ``s_axis_tready`` is
+low while no slot is free (section 2.3).
+
 An angle 0 header always begins the next tile, also within a tile or during
 discard. When it arrives within a tile, that tile is marked bad and the header
 is held until a slot is free, with ``s_axis_tready`` low. ``s_axis_tlast``
@@ -139,9 +142,10 @@ taken, and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` do not
 change in the meantime. A core reset is the one exception, because it drops
 ``m_axis_tvalid`` and loses the beat (section 5). Every accepted tile gives exactly P
 pixels, and every pixel leaves without further input on the sample stream.
-While neither stream stalls, pixels leave at the pixel interval of the
-specification (10 L core cycles, section 2), provided that P meets the stream
-bound in the MVBF Slice Integration Notes, section 4.2.
+While neither stream stalls, pixels leave at an average of one every pixel
+interval of the specification (10 L core cycles, section 2), and a single
+interval differs from it by at most 3 cycles, provided that P meets the
+stream bound in the MVBF Slice Integration Notes, section 4.2.
 
 4 Register Port
 ===============

@@ -133,8 +133,8 @@ in samples, with the receive path straight up the column.
 ----------------------------
 
 Each tile carries a base sample index b[a] for every angle (the segment
-header). With diff = i - b[a] as a signed integer, the pair is inside the
-window when 0 <= diff <= 254, and then, with s0 = x_a[diff] and
+header). With diff = i - b[a], taken without wrap-around, the pair is inside
+the window when 0 <= diff <= 254, and then, with s0 = x_a[diff] and
 s1 = x_a[diff + 1]:
 
 .. code-block:: text
