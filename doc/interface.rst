@@ -257,15 +257,15 @@ a reset               either reset ends. The access completes once both
                       domains are out of reset.
 ====================  =========================================================
 
-The register port sees a core reset through a two-flop synchronizer, and the
-core sees the end of an access through another, so an access that ends close
-to a core reset can fall on either side of it. This applies to an access
-whose ``cfg_ack`` rises from two ``core_clk`` cycles before the core reset
-takes effect up to one ``core_clk`` cycle after the reset ends. Its
-``cfg_ack`` can rise while the reset holds, a write can be undone by the
-reset or applied again after it, and a read can return the value from before
-the reset. Every other access in flight waits for the reset as the table
-gives, and each access still gets exactly one ``cfg_ack``.
+When a core reset hits an access that the core has already acknowledged, the
+register port withdraws the request without ``cfg_ack`` and starts the access
+again once the reset has ended. The port learns of the reset through a
+two-flop synchronizer, so an access whose ``cfg_ack`` rises from two
+``core_clk`` cycles before the core reset takes effect up to two ``cfg_clk``
+cycles and one ``core_clk`` cycle after it can still complete on the first
+acknowledge. Its ``cfg_ack`` can then rise while the reset holds, a write can
+be undone by the reset or applied again after it, and a read can return the
+value from before the reset. Every access still gets exactly one ``cfg_ack``.
 
 6 Collisions
 ============

@@ -367,8 +367,8 @@ is the one exception, because it sees a core reset only through a
 synchronizer (interface specification, section 5).
 
 The only crossings are the register-port handshake (request, acknowledge and
-core reset levels through two-flop synchronizers, with the held request and
-the held read data as qualified data) and the two resets.
+retry levels through two-flop synchronizers, with the held request and the
+held read data as qualified data) and the two resets.
 
 8 Test and Clock Gating
 =======================

@@ -19,14 +19,14 @@ module config_port (
     output reg  [31:0] xreq_wdata,
     input  wire        xack_level,
     input  wire [31:0] xack_rdata,
-    input  wire        xreset_level
+    input  wire        xretry_level
 );
 
     // ------------------------------------------------------------------
     // Handshake, register-port side
     // ------------------------------------------------------------------
     wire acknowledge;
-    wire core_reset;
+    wire retry;
 
     sync_2ff u_ack_sync (
         .clk (clk),
@@ -35,27 +35,28 @@ module config_port (
         .q   (acknowledge)
     );
 
-    sync_2ff u_hold_sync (
+    sync_2ff u_retry_sync (
         .clk (clk),
         .rst (rst),
-        .d   (xreset_level),
-        .q   (core_reset)
+        .d   (xretry_level),
+        .q   (retry)
     );
 
     // A new access waits for the previous acknowledge to fall. After a port
     // reset this relies on the core dropping xack_level within one cfg_clk
     // cycle, which holds because core_clk is 8.75 times faster.
-    // An access is not completed while the core is seen in reset, since the
-    // core performs it again after the reset.
-    wire start = cfg_req & ~xreq_level & ~acknowledge;
-    wire done  = xreq_level & acknowledge & ~core_reset;
+    // A core reset that hit an acknowledged access withdraws the request
+    // without cfg_ack, and the held cfg_req starts it again.
+    wire start  = cfg_req & ~xreq_level & ~acknowledge & ~retry;
+    wire done   = xreq_level & acknowledge & ~retry;
+    wire cancel = xreq_level & retry;
 
     always @(posedge clk) begin
         if (rst) begin
             xreq_level <= 1'b0;
         end else if (start) begin
             xreq_level <= 1'b1;
-        end else if (done) begin
+        end else if (done || cancel) begin
             xreq_level <= 1'b0;
         end
     end

@@ -75,7 +75,7 @@ module mvbf_slice (
     wire [31:0]                       xreq_wdata;
     wire                              xack_level;
     wire [31:0]                       xack_rdata;
-    wire                              xreset_level;
+    wire                              xretry_level;
 
     wire [7:0]                        act_pixels;
     wire [15:0]                       act_load;
@@ -105,7 +105,7 @@ module mvbf_slice (
         .xreq_wdata   (xreq_wdata),
         .xack_level   (xack_level),
         .xack_rdata   (xack_rdata),
-        .xreset_level (xreset_level)
+        .xretry_level (xretry_level)
     );
 
     register_file u_regs (
@@ -118,7 +118,7 @@ module mvbf_slice (
         .xreq_wdata   (xreq_wdata),
         .xack_level   (xack_level),
         .xack_rdata   (xack_rdata),
-        .xreset_level (xreset_level),
+        .xretry_level (xretry_level),
         .frame_start  (frame_start),
         .miss_count   (miss_count),
         .bad_tile     (bad_tile),

@@ -13,7 +13,7 @@ module register_file (
     input  wire [31:0]        xreq_wdata,
     output reg                xack_level,
     output reg  [31:0]        xack_rdata,
-    output reg                xreset_level,
+    output reg                xretry_level,
 
     input  wire               frame_start,
     input  wire [4:0]         miss_count,
@@ -58,10 +58,13 @@ module register_file (
     // Handshake, core side
     // ------------------------------------------------------------------
     // The request synchronizer and xack_level keep running through a core
-    // reset, so an acknowledge the port has seen is never withdrawn. An access
-    // still requested in the last cycle of the reset is performed again in
-    // the first cycle after it, and xreset_level keeps the port from
-    // completing it while the reset holds.
+    // reset, so an acknowledge the port has seen is never withdrawn. When a
+    // reset hits an access that is already acknowledged, xretry_level asks
+    // the port to withdraw the request and start the access again after the
+    // reset. A write still requested in the last cycle of the reset is also
+    // applied again in the first cycle after it, for a port that completes
+    // before it sees xretry_level. The read data stay as they are, because
+    // the port may be taking them.
     wire request;
 
     sync_2ff u_req_sync (
@@ -73,11 +76,12 @@ module register_file (
 
     reg redo;
 
-    wire access = ~rst & ((request & ~xack_level) | redo);
+    wire fresh  = ~rst & request & ~xack_level;
+    wire access = fresh | (~rst & redo);
     wire write  = access & xreq_we;
 
     always @(posedge clk) begin
-        if (access) begin
+        if (fresh) begin
             xack_level <= 1'b1;
         end else if (!request) begin
             xack_level <= 1'b0;
@@ -85,8 +89,15 @@ module register_file (
     end
 
     always @(posedge clk) begin
-        redo         <= rst & xack_level & request;
-        xreset_level <= rst;
+        redo <= rst & xack_level & request;
+    end
+
+    always @(posedge clk) begin
+        if (rst && xack_level && request) begin
+            xretry_level <= 1'b1;
+        end else if (!request) begin
+            xretry_level <= 1'b0;
+        end
     end
 
     // Write decode
@@ -315,7 +326,7 @@ module register_file (
 
     // Read data is qualified by xack_level and needs no reset.
     always @(posedge clk) begin
-        if (access) begin
+        if (fresh) begin
             xack_rdata <= read_data;
         end
     end

@@ -79,9 +79,9 @@ reason = "acknowledge level, held until the request falls, into the register por
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regs.xreset_level"]
-to     = ["u_cfg.u_hold_sync.stage1_q"]
-reason = "core reset level, which holds the port's completion off, into the register port's two-flop synchronizer"
+from   = ["u_regs.xretry_level"]
+to     = ["u_cfg.u_retry_sync.stage1_q"]
+reason = "retry level, raised when a core reset hits an acknowledged access and held until the request falls, into the register port's two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -91,7 +91,7 @@ reason = "request fields load with the rise of xreq_level and hold until the ack
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.xack_rdata"]
-reason = "read data loads with the rise of xack_level, and again in the cycle after a core reset, and the port takes it only after the synchronized acknowledge with no core reset seen"
+reason = "read data loads with the rise of xack_level and holds until the next access, and the port takes it only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

@@ -224,7 +224,7 @@ set_false_path -hold -from $reset_ports -to $reset_first_stages
 set launch_to_core [concat [mvbf_leaf u_cfg/xreq_level*] [mvbf_leaf u_cfg/xreq_we*] \
   [mvbf_leaf u_cfg/xreq_addr*] [mvbf_leaf u_cfg/xreq_wdata*]]
 set launch_to_cfg  [concat [mvbf_leaf u_regs/xack_level*] [mvbf_leaf u_regs/xack_rdata*] \
-  [mvbf_leaf u_regs/xreset_level*]]
+  [mvbf_leaf u_regs/xretry_level*]]
 
 if {$sdc_mode ne "shift"} {
   # Request level into its synchronizer and held request fields (we, addr, wdata), stable until the acknowledge
@@ -232,7 +232,7 @@ if {$sdc_mode ne "shift"} {
   # Request side: asynchronous clocks, and the fields are read only after the synchronized request
   set_false_path -hold -from $launch_to_core -to [get_clocks core_clk]
 
-  # Acknowledge and core reset levels into their synchronizers and held read data, stable until the port has taken it
+  # Acknowledge and retry levels into their synchronizers and held read data, stable until the port has taken it
   set_max_delay $crossing_ps -ignore_clock_latency -from $launch_to_cfg -to [get_clocks cfg_clk]
   # Acknowledge side: asynchronous clocks, and the data are read only after the synchronized acknowledge
   set_false_path -hold -from $launch_to_cfg -to [get_clocks cfg_clk]

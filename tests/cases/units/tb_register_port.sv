@@ -37,7 +37,7 @@ module tb_register_port;
     wire  [31:0] xreq_wdata;
     wire         xack_level;
     wire  [31:0] xack_rdata;
-    wire         xreset_level;
+    wire         xretry_level;
     wire  [7:0]  act_pixels;
     wire  [15:0] act_load;
     wire  [31:0] act_z0;
@@ -77,7 +77,7 @@ module tb_register_port;
         .xreq_wdata   (xreq_wdata),
         .xack_level   (xack_level),
         .xack_rdata   (xack_rdata),
-        .xreset_level (xreset_level)
+        .xretry_level (xretry_level)
     );
 
     register_file u_regs (
@@ -90,7 +90,7 @@ module tb_register_port;
         .xreq_wdata   (xreq_wdata),
         .xack_level   (xack_level),
         .xack_rdata   (xack_rdata),
-        .xreset_level (xreset_level),
+        .xretry_level (xretry_level),
         .frame_start  (frame_start),
         .miss_count   (miss_count),
         .bad_tile     (bad_tile),
