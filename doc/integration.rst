@@ -170,7 +170,11 @@ The block is brought up in the following order:
    ``s_axis_tready`` is low until the core reset has ended.
 
 The two resets may also be asserted alone. A core reset loses the tiles and
-pixels in flight and returns every register to its reset value. The upstream
+pixels in flight and returns every register to its reset value. A register
+access that the core has already acknowledged when the reset hits it is
+withdrawn and started again, so its ``cfg_ack`` comes up to about six
+``cfg_clk`` cycles after the reset ends (MVBF Slice Interface Specification,
+section 5). The upstream
 must then resend from a tile start (an angle 0 header), since the slice
 discards everything before one. A register-port reset leaves the core and
 its traffic untouched.

@@ -263,9 +263,11 @@ again once the reset has ended. The port learns of the reset through a
 two-flop synchronizer, so an access whose ``cfg_ack`` rises from two
 ``core_clk`` cycles before the core reset takes effect up to two ``cfg_clk``
 cycles and one ``core_clk`` cycle after it can still complete on the first
-acknowledge. Its ``cfg_ack`` can then rise while the reset holds, a write can
-be undone by the reset or applied again after it, and a read can return the
-value from before the reset. Every access still gets exactly one ``cfg_ack``.
+acknowledge. Its ``cfg_ack`` can then rise while the reset holds, and a read
+can return the value from before the reset. A write of such an access is
+applied after the reset if its ``cfg_ack`` rises after the reset ends, and
+otherwise it can be undone by the reset or applied again after it. Every
+access still gets exactly one ``cfg_ack``.
 
 6 Collisions
 ============

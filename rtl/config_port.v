@@ -45,9 +45,10 @@ module config_port (
     // A new access waits for the previous acknowledge to fall. After a port
     // reset this relies on the core dropping xack_level within one cfg_clk
     // cycle, which holds because core_clk is 8.75 times faster.
+    //
     // A core reset that hit an acknowledged access withdraws the request
     // without cfg_ack, and the held cfg_req starts it again.
-    wire start  = cfg_req & ~xreq_level & ~acknowledge & ~retry;
+    wire start  = cfg_req & ~xreq_level & ~acknowledge;
     wire done   = xreq_level & acknowledge & ~retry;
     wire cancel = xreq_level & retry;
 
