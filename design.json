@@ -50,7 +50,8 @@
                  "+test=loading",
                  "+test=delay_range",
                  "+test=drain",
-                 "+test=bound"]
+                 "+test=bound",
+                 "+test=reset_sweep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mvbf_model.py",

@@ -593,6 +593,8 @@ loading           LOAD_FRAC 0, 0xFFFF, default and 1, zero input, full scale,
 delay_range       pixels outside the window at both ends, steepest angle
 drain             last frame with no further input
 bound             P = 53, at the stream bound
+reset_sweep       core reset of 2.6 ns and of 120 ns swept across a register
+                  write and a read, in steps of up to 1 ns and 4 ns
 ================  =============================================================
 
 13.2 Results

@@ -26,10 +26,24 @@ localparam integer STORM_CAP     = 8000;
 localparam integer STORM_RELEASE = 3000;
 localparam integer STORM_IDLE    = 200;
 
-localparam logic [7:0] ADDR_CONTROL = 8'h01;
-localparam logic [7:0] ADDR_STATUS  = 8'h02;
-localparam logic [7:0] ADDR_Z0      = 8'h05;
-localparam logic [7:0] ADDR_X0      = 8'h07;
+localparam real    SWEEP_STEP    = 1.0;
+localparam real    SWEEP_PAST    = 5.0;
+localparam real    LONG_STEP     = 4.0;
+localparam real    SHORT_RESET   = 2.6;
+localparam real    LONG_RESET    = 120.0;
+localparam integer SWEEP_GAP     = 2;
+localparam integer TIMING_RUNS   = 4;
+
+localparam logic [7:0]  ADDR_CONTROL = 8'h01;
+localparam logic [7:0]  ADDR_STATUS  = 8'h02;
+localparam logic [7:0]  ADDR_Z0      = 8'h05;
+localparam logic [7:0]  ADDR_X0      = 8'h07;
+localparam logic [7:0]  ADDR_SIN7    = 8'h27;
+localparam logic [7:0]  ADDR_SIN9    = 8'h29;
+
+localparam logic [31:0] OLD_VALUE    = 32'h0000_1111;
+localparam logic [31:0] NEW_VALUE    = 32'h0000_7007;
+localparam logic [31:0] HELD_VALUE   = 32'h0000_91AC;
 
 // ==================================================================
 // Clocks and resets
@@ -952,6 +966,237 @@ task automatic core_reset_in_flight();
 endtask
 
 // ==================================================================
+// Core reset swept across an access
+// ==================================================================
+
+// The core reset takes effect on the second core_clk edge after the
+// port falls and ends on the second edge after it rises.
+real sweep_request_time = 0.0;
+real sweep_ack_time     = 0.0;
+real sweep_fall_time    = 0.0;
+real sweep_effect_time  = -1.0;
+real sweep_end_time     = -1.0;
+int  sweep_fall_edges   = 2;
+int  sweep_rise_edges   = 2;
+int  sweep_acks         = 0;
+bit  sweep_active       = 1'b0;
+int  sweep_steps        = 0;
+int  sweep_failures     = 0;
+
+always @(posedge cfg_req) sweep_request_time = $realtime;
+
+always @(posedge cfg_ack) begin
+  sweep_ack_time = $realtime;
+  if (sweep_active)
+    sweep_acks++;
+end
+
+always @(negedge core_rst_n) begin
+  sweep_fall_time  = $realtime;
+  sweep_fall_edges = 0;
+end
+
+always @(posedge core_rst_n) sweep_rise_edges = 0;
+
+always @(posedge core_clk) begin
+  if (sweep_fall_edges < 2) begin
+    sweep_fall_edges++;
+    if (sweep_fall_edges == 2)
+      sweep_effect_time = $realtime;
+  end
+  if (sweep_rise_edges < 2) begin
+    sweep_rise_edges++;
+    if (sweep_rise_edges == 2)
+      sweep_end_time = $realtime;
+  end
+end
+
+// A register-port reset may cut the pulse short, so the width is judged
+// only in the sweep, which has none.
+always @(negedge cfg_ack) begin
+  if (sweep_active && ($realtime - sweep_ack_time < CFG_PERIOD - 0.001 ||
+                       $realtime - sweep_ack_time > CFG_PERIOD + 0.001))
+    fail($sformatf("cfg_ack high for %0.3f ns", $realtime - sweep_ack_time));
+end
+
+// A reset edge on a core_clk edge would leave the synchronizer's sample
+// to the simulator's event order, so it is moved 10 ps later.
+task automatic clear_core_edge();
+  real since = $realtime - core_edge;
+
+  if (since < 0.005 || since > core_period - 0.005)
+    #(0.01);
+endtask
+
+// Undisturbed access time, over the four phases of cfg_clk to core_clk
+task automatic access_time(output real longest);
+  real taken;
+
+  longest = 0.0;
+  for (int index = 0; index < 2 * TIMING_RUNS; index++) begin
+    repeat (1 + index % TIMING_RUNS)
+      @(posedge cfg_clk);
+    if (index < TIMING_RUNS)
+      register_write(ADDR_SIN7, NEW_VALUE);
+    else
+      register_check(ADDR_SIN7, NEW_VALUE, "undisturbed read");
+    taken = sweep_ack_time - sweep_request_time;
+    $display("reset sweep: undisturbed %s %0.3f ns", index < TIMING_RUNS ? "write" : "read ", taken);
+    if (taken > longest)
+      longest = taken;
+  end
+  register_write(ADDR_SIN7, reset_value(ADDR_SIN7));
+endtask
+
+localparam integer SIDE_BEFORE = 0;
+localparam integer SIDE_WINDOW = 1;
+localparam integer SIDE_AFTER  = 2;
+
+function automatic string side_name(input int side);
+  case (side)
+    SIDE_BEFORE: return "before";
+    SIDE_WINDOW: return "window";
+    default:     return "after ";
+  endcase
+endfunction
+
+task automatic sweep_step(input bit write, input real offset, input real width, input real period,
+                          output int side);
+  logic [7:0]  address = write ? ADDR_SIN7 : ADDR_SIN9;
+  logic [31:0] held    = write ? OLD_VALUE : HELD_VALUE;
+  logic [31:0] cleared = reset_value(address);
+  logic [31:0] rdata;
+  logic [31:0] readback;
+  real         fall;
+  real         effect;
+  real         finish;
+  real         ack;
+  int          acks;
+  string       kind    = write ? "write" : "read ";
+  string       problem = "";
+
+  // old value, acknowledged
+  register_write(address, held);
+  repeat (SWEEP_GAP)
+    @(posedge cfg_clk);
+
+  // access with the reset at an offset from the request
+  sweep_effect_time = -1.0;
+  sweep_end_time    = -1.0;
+  sweep_acks        = 0;
+  sweep_active      = 1'b1;
+  fork
+    cfg_access(write, address, write ? NEW_VALUE : 32'd0, rdata);
+    begin
+      @(posedge cfg_req);
+      #(offset);
+      clear_core_edge();
+      core_rst_n = 1'b0;
+      #(width);
+      clear_core_edge();
+      core_rst_n = 1'b1;
+    end
+  join
+  while (sweep_end_time < 0.0)
+    @(posedge core_clk);
+  repeat (SWEEP_GAP)
+    @(posedge cfg_clk);
+  sweep_active = 1'b0;
+  acks = sweep_acks;
+
+  fall   = sweep_fall_time - sweep_request_time;
+  effect = sweep_effect_time - sweep_request_time;
+  finish = sweep_end_time - sweep_request_time;
+  ack    = sweep_ack_time - sweep_request_time;
+
+  cfg_access(1'b0, address, 32'd0, readback);
+
+  // outcome by where cfg_ack rose against the reset
+  if (ack < effect - 2.0 * period) begin
+    side = SIDE_BEFORE;
+    if (write && readback !== cleared)
+      problem = "write acknowledged before the reset was not undone";
+    else if (!write && rdata !== held)
+      problem = "read acknowledged before the reset did not return the old value";
+  end else if (ack > finish + period) begin
+    side = SIDE_AFTER;
+    if (write && readback !== NEW_VALUE)
+      problem = "write acknowledged after the reset was lost";
+    else if (!write && rdata !== cleared)
+      problem = "read acknowledged after the reset did not return the reset value";
+  end else begin
+    side = SIDE_WINDOW;
+    if (write && readback !== NEW_VALUE && readback !== cleared)
+      problem = "write in the window left neither the new nor the reset value";
+    else if (!write && rdata !== held && rdata !== cleared)
+      problem = "read in the window returned neither the old nor the reset value";
+  end
+
+  if (!write && readback !== cleared)
+    problem = "register kept its value through the core reset";
+  if (acks != 1)
+    problem = $sformatf("%0d acknowledges for one access", acks);
+
+  if (problem != "") begin
+    problem = {", FAILED: ", problem};
+    sweep_failures++;
+  end
+  sweep_steps++;
+  $display("reset sweep: %s %5.1f ns reset at %6.2f ns, effect %6.2f, end %6.2f, cfg_ack %6.2f, %s, cfg_rdata %08h, read back %08h%s",
+           kind, width, fall, effect, finish, ack, side_name(side), rdata, readback, problem);
+endtask
+
+// Equal steps from the request to the end of the span, none longer than
+// the limit
+task automatic sweep_offsets(input bit write, input real width, input real limit,
+                             input real span, input real period);
+  int    tally[3] = '{0, 0, 0};
+  int    failed   = sweep_failures;
+  int    steps    = $rtoi(span / limit) + 1;
+  int    side;
+  real   step;
+  string kind     = write ? "write" : "read";
+
+  if (limit * (steps - 1) < span)
+    steps++;
+  step = span / (steps - 1);
+  for (int index = 0; index < steps; index++) begin
+    sweep_step(write, step * index, width, period, side);
+    tally[side]++;
+  end
+
+  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns: %0d before, %0d window, %0d after, %0d failed",
+           kind, width, steps, step, tally[SIDE_BEFORE], tally[SIDE_WINDOW], tally[SIDE_AFTER],
+           sweep_failures - failed);
+endtask
+
+task automatic reset_sweep();
+  real undisturbed;
+  real span;
+  real period;
+  real edge_time;
+
+  @(posedge core_clk);
+  edge_time = $realtime;
+  @(posedge core_clk);
+  period = $realtime - edge_time;
+
+  access_time(undisturbed);
+  span = undisturbed + SWEEP_PAST;
+  $display("reset sweep: undisturbed access at most %0.3f ns, core_clk period %0.3f ns, offsets up to %0.3f ns",
+           undisturbed, period, span);
+
+  sweep_offsets(1'b1, SHORT_RESET, SWEEP_STEP, span, period);
+  sweep_offsets(1'b0, SHORT_RESET, SWEEP_STEP, span, period);
+  sweep_offsets(1'b1, LONG_RESET,  LONG_STEP,  span, period);
+  sweep_offsets(1'b0, LONG_RESET,  LONG_STEP,  span, period);
+
+  $display("reset sweep: %0d steps, %0d failed", sweep_steps, sweep_failures);
+  if (sweep_failures > 0)
+    fail($sformatf("reset sweep: %0d of %0d steps failed", sweep_failures, sweep_steps));
+endtask
+
+// ==================================================================
 // Main sequence
 // ==================================================================
 
@@ -986,17 +1231,24 @@ initial begin
     ready_low_percent = 25;
   end else if (test_name == "malformed_storm") begin
     storm             = 1'b1;
-  end else if (test_name != "loading" && test_name != "delay_range" && test_name != "drain") begin
+  end else if (test_name != "loading" && test_name != "delay_range" && test_name != "drain"
+               && test_name != "reset_sweep") begin
     fail($sformatf("unknown test %s", test_name));
   end
 
   stream_random = xorshift(32'h9E37_79B9 ^ seed);
   ready_random  = xorshift(32'h7F4A_7C15 ^ (seed << 7));
 
-  path = {"tests/cases/", vector_name, ".stim"};
-  load_stim(path);
-  path = {"tests/cases/", vector_name, ".expect"};
-  load_expect(path);
+  // The sweep sends no samples and expects no pixels.
+  if (test_name == "reset_sweep") begin
+    epoch_first.push_back(0);
+    epoch_size.push_back(0);
+  end else begin
+    path = {"tests/cases/", vector_name, ".stim"};
+    load_stim(path);
+    path = {"tests/cases/", vector_name, ".expect"};
+    load_expect(path);
+  end
 
   if (epoch_size.size() != stim_resets + 1)
     fail($sformatf("%0d core resets in the stimulus but %0d in the expectation",
@@ -1036,6 +1288,8 @@ initial begin
       play_stim();
       cfg_reset_phases();
     join
+  end else if (test_name == "reset_sweep") begin
+    reset_sweep();
   end else begin
     play_stim();
   end
