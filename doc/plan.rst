@@ -594,7 +594,7 @@ delay_range       pixels outside the window at both ends, steepest angle
 drain             last frame with no further input
 bound             P = 53, at the stream bound
 reset_sweep       core reset of 2.6 ns and of 120 ns swept across a register
-                  write and a read, in steps of up to 1 ns and 4 ns
+                  write and a read, in steps of up to 1 ns and 2 ns
 ================  =============================================================
 
 13.2 Results

@@ -28,7 +28,7 @@ localparam integer STORM_IDLE    = 200;
 
 localparam real    SWEEP_STEP    = 1.0;
 localparam real    SWEEP_PAST    = 5.0;
-localparam real    LONG_STEP     = 4.0;
+localparam real    LONG_STEP     = 2.0;
 localparam real    SHORT_RESET   = 2.6;
 localparam real    LONG_RESET    = 120.0;
 localparam integer SWEEP_GAP     = 2;
@@ -982,6 +982,7 @@ int  sweep_acks         = 0;
 bit  sweep_active       = 1'b0;
 int  sweep_steps        = 0;
 int  sweep_failures     = 0;
+int  sweep_shortfalls   = 0;
 
 always @(posedge cfg_req) sweep_request_time = $realtime;
 
@@ -1061,16 +1062,17 @@ function automatic string side_name(input int side);
 endfunction
 
 task automatic sweep_step(input bit write, input real offset, input real width, input real period,
-                          output int side);
+                          output int side, output real effect);
   logic [7:0]  address = write ? ADDR_SIN7 : ADDR_SIN9;
   logic [31:0] held    = write ? OLD_VALUE : HELD_VALUE;
   logic [31:0] cleared = reset_value(address);
   logic [31:0] rdata;
   logic [31:0] readback;
   real         fall;
-  real         effect;
   real         finish;
   real         ack;
+  real         window_open;
+  real         window_close;
   int          acks;
   string       kind    = write ? "write" : "read ";
   string       problem = "";
@@ -1111,19 +1113,28 @@ task automatic sweep_step(input bit write, input real offset, input real width, 
 
   cfg_access(1'b0, address, 32'd0, readback);
 
-  // outcome by where cfg_ack rose against the reset
-  if (ack < effect - 2.0 * period) begin
+  // The core sees the request fall two core_clk cycles after cfg_ack, and
+  // the port sees the retry two cfg_clk cycles and one core_clk cycle after
+  // the reset takes effect, so only acknowledges between the two can land
+  // on either side of the reset.
+  window_open  = effect - 2.0 * period;
+  window_close = effect + 2.0 * CFG_PERIOD + period;
+
+  // outcome by where cfg_ack rose against the window
+  if (ack < window_open) begin
     side = SIDE_BEFORE;
     if (write && readback !== cleared)
-      problem = "write acknowledged before the reset was not undone";
+      problem = "write acknowledged before the window was not undone";
     else if (!write && rdata !== held)
-      problem = "read acknowledged before the reset did not return the old value";
-  end else if (ack > finish + period) begin
+      problem = "read acknowledged before the window did not return the old value";
+  end else if (ack > window_close) begin
     side = SIDE_AFTER;
-    if (write && readback !== NEW_VALUE)
-      problem = "write acknowledged after the reset was lost";
+    if (ack <= finish)
+      problem = "cfg_ack rose while the reset held, after the window";
+    else if (write && readback !== NEW_VALUE)
+      problem = "write acknowledged after the window was lost";
     else if (!write && rdata !== cleared)
-      problem = "read acknowledged after the reset did not return the reset value";
+      problem = "read acknowledged after the window did not return the reset value";
   end else begin
     side = SIDE_WINDOW;
     if (write && readback !== NEW_VALUE && readback !== cleared)
@@ -1142,18 +1153,20 @@ task automatic sweep_step(input bit write, input real offset, input real width, 
     sweep_failures++;
   end
   sweep_steps++;
-  $display("reset sweep: %s %5.1f ns reset at %6.2f ns, effect %6.2f, end %6.2f, cfg_ack %6.2f, %s, cfg_rdata %08h, read back %08h%s",
-           kind, width, fall, effect, finish, ack, side_name(side), rdata, readback, problem);
+  $display("reset sweep: %s %5.1f ns reset at %6.2f ns, effect %6.2f, end %6.2f, window to %6.2f, cfg_ack %6.2f, %s, cfg_rdata %08h, read back %08h%s",
+           kind, width, fall, effect, finish, window_close, ack, side_name(side), rdata, readback, problem);
 endtask
 
 // Equal steps from the request to the end of the span, none longer than
 // the limit
 task automatic sweep_offsets(input bit write, input real width, input real limit,
-                             input real span, input real period);
+                             input real span, input real period, input real undisturbed);
   int    tally[3] = '{0, 0, 0};
   int    failed   = sweep_failures;
   int    steps    = $rtoi(span / limit) + 1;
+  int    early    = 0;
   int    side;
+  real   effect;
   real   step;
   string kind     = write ? "write" : "read";
 
@@ -1161,13 +1174,27 @@ task automatic sweep_offsets(input bit write, input real width, input real limit
     steps++;
   step = span / (steps - 1);
   for (int index = 0; index < steps; index++) begin
-    sweep_step(write, step * index, width, period, side);
+    sweep_step(write, step * index, width, period, side, effect);
     tally[side]++;
+    if (effect < undisturbed - 3.0 * CFG_PERIOD)
+      early++;
   end
 
-  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns: %0d before, %0d window, %0d after, %0d failed",
-           kind, width, steps, step, tally[SIDE_BEFORE], tally[SIDE_WINDOW], tally[SIDE_AFTER],
+  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns: %0d before, %0d window, %0d after, %0d early, %0d failed",
+           kind, width, steps, step, tally[SIDE_BEFORE], tally[SIDE_WINDOW], tally[SIDE_AFTER], early,
            sweep_failures - failed);
+
+  // A sweep that misses either side of the window, or never has the reset
+  // well ahead of the acknowledge, would pass a port that ignores it.
+  if (tally[SIDE_BEFORE] == 0 || tally[SIDE_AFTER] == 0) begin
+    $display("reset sweep: %s, %0.1f ns reset, FAILED: no step on one side of the window", kind, width);
+    sweep_shortfalls++;
+  end
+  if (early == 0) begin
+    $display("reset sweep: %s, %0.1f ns reset, FAILED: no reset taking effect over three cfg_clk cycles before the undisturbed cfg_ack",
+             kind, width);
+    sweep_shortfalls++;
+  end
 endtask
 
 task automatic reset_sweep();
@@ -1186,14 +1213,16 @@ task automatic reset_sweep();
   $display("reset sweep: undisturbed access at most %0.3f ns, core_clk period %0.3f ns, offsets up to %0.3f ns",
            undisturbed, period, span);
 
-  sweep_offsets(1'b1, SHORT_RESET, SWEEP_STEP, span, period);
-  sweep_offsets(1'b0, SHORT_RESET, SWEEP_STEP, span, period);
-  sweep_offsets(1'b1, LONG_RESET,  LONG_STEP,  span, period);
-  sweep_offsets(1'b0, LONG_RESET,  LONG_STEP,  span, period);
+  sweep_offsets(1'b1, SHORT_RESET, SWEEP_STEP, span, period, undisturbed);
+  sweep_offsets(1'b0, SHORT_RESET, SWEEP_STEP, span, period, undisturbed);
+  sweep_offsets(1'b1, LONG_RESET,  LONG_STEP,  span, period, undisturbed);
+  sweep_offsets(1'b0, LONG_RESET,  LONG_STEP,  span, period, undisturbed);
 
-  $display("reset sweep: %0d steps, %0d failed", sweep_steps, sweep_failures);
-  if (sweep_failures > 0)
-    fail($sformatf("reset sweep: %0d of %0d steps failed", sweep_failures, sweep_steps));
+  $display("reset sweep: %0d steps, %0d failed, %0d sweeps short of coverage", sweep_steps, sweep_failures,
+           sweep_shortfalls);
+  if (sweep_failures > 0 || sweep_shortfalls > 0)
+    fail($sformatf("reset sweep: %0d of %0d steps failed, %0d sweeps short of coverage",
+                   sweep_failures, sweep_steps, sweep_shortfalls));
 endtask
 
 // ==================================================================
