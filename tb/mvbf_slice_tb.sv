@@ -1062,7 +1062,7 @@ function automatic string side_name(input int side);
 endfunction
 
 task automatic sweep_step(input bit write, input real offset, input real width, input real period,
-                          output int side, output real effect);
+                          output int side, output real effect, output bit after_end);
   logic [7:0]  address = write ? ADDR_SIN7 : ADDR_SIN9;
   logic [31:0] held    = write ? OLD_VALUE : HELD_VALUE;
   logic [31:0] cleared = reset_value(address);
@@ -1119,6 +1119,7 @@ task automatic sweep_step(input bit write, input real offset, input real width, 
   // on either side of the reset.
   window_open  = effect - 2.0 * period;
   window_close = effect + 2.0 * CFG_PERIOD + period;
+  after_end    = ack > finish;
 
   // outcome by where cfg_ack rose against the window
   if (ack < window_open) begin
@@ -1137,7 +1138,9 @@ task automatic sweep_step(input bit write, input real offset, input real width, 
       problem = "read acknowledged after the window did not return the reset value";
   end else begin
     side = SIDE_WINDOW;
-    if (write && readback !== NEW_VALUE && readback !== cleared)
+    if (write && after_end && readback !== NEW_VALUE)
+      problem = "write acknowledged in the window after the reset ended was lost";
+    else if (write && readback !== NEW_VALUE && readback !== cleared)
       problem = "write in the window left neither the new nor the reset value";
     else if (!write && rdata !== held && rdata !== cleared)
       problem = "read in the window returned neither the old nor the reset value";
@@ -1165,23 +1168,27 @@ task automatic sweep_offsets(input bit write, input real width, input real limit
   int    failed   = sweep_failures;
   int    steps    = $rtoi(span / limit) + 1;
   int    early    = 0;
+  int    late     = 0;
   int    side;
   real   effect;
   real   step;
+  bit    after_end;
   string kind     = write ? "write" : "read";
 
   if (limit * (steps - 1) < span)
     steps++;
   step = span / (steps - 1);
   for (int index = 0; index < steps; index++) begin
-    sweep_step(write, step * index, width, period, side, effect);
+    sweep_step(write, step * index, width, period, side, effect, after_end);
     tally[side]++;
+    if (side == SIDE_WINDOW && after_end)
+      late++;
     if (effect < undisturbed - 3.0 * CFG_PERIOD)
       early++;
   end
 
-  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns: %0d before, %0d window, %0d after, %0d early, %0d failed",
-           kind, width, steps, step, tally[SIDE_BEFORE], tally[SIDE_WINDOW], tally[SIDE_AFTER], early,
+  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns: %0d before, %0d window (%0d after the reset ended), %0d after, %0d early, %0d failed",
+           kind, width, steps, step, tally[SIDE_BEFORE], tally[SIDE_WINDOW], late, tally[SIDE_AFTER], early,
            sweep_failures - failed);
 
   // A sweep that misses either side of the window, or never has the reset
