@@ -172,9 +172,9 @@ The block is brought up in the following order:
 The two resets may also be asserted alone. A core reset loses the tiles and
 pixels in flight and returns every register to its reset value. A register
 access that the core has already acknowledged when the reset hits it is
-withdrawn and started again, so its ``cfg_ack`` comes up to about six
-``cfg_clk`` cycles after the reset ends (MVBF Slice Interface Specification,
-section 5). The upstream
+withdrawn and started again, so its ``cfg_ack`` comes about nine
+``cfg_clk`` cycles after the reset takes effect, or three after it ends if
+the reset is longer (MVBF Slice Interface Specification, section 5). The upstream
 must then resend from a tile start (an angle 0 header), since the slice
 discards everything before one. A register-port reset leaves the core and
 its traffic untouched.

@@ -266,8 +266,10 @@ cycles and one ``core_clk`` cycle after it can still complete on the first
 acknowledge. Its ``cfg_ack`` can then rise while the reset holds, and a read
 can return the value from before the reset. A write of such an access is
 applied after the reset if its ``cfg_ack`` rises after the reset ends, and
-otherwise it can be undone by the reset or applied again after it. Every
-access still gets exactly one ``cfg_ack``.
+otherwise it can be undone by the reset or applied again after it. A write
+that a core reset hits can be applied more than once after the reset, which
+matters only for the counters it clears. Every access still gets exactly one
+``cfg_ack``.
 
 6 Collisions
 ============
