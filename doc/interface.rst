@@ -161,8 +161,11 @@ for a write). An access completes in the cycle where ``cfg_req`` and
 access once the previous one has cleared the synchronizers, a few cycles
 later, with the fields of the cycle in which it starts. The access crosses to
 the core domain and back through two-flop synchronizers, so it takes a few
-``cfg_clk`` cycles, and longer while a core reset holds it (section 5). ``cfg_ack`` rises only in
-answer to a request. A host that drops ``cfg_req`` together with a
+``cfg_clk`` cycles, and longer while a core reset holds it (section 5). Without
+a core reset the core performs an access exactly once, in a single
+``core_clk`` cycle within two ``cfg_clk`` cycles after an idle port sees
+``cfg_req`` rise, so a write that clears a counter or a status bit acts in
+that cycle alone. ``cfg_ack`` rises only in answer to a request. A host that drops ``cfg_req`` together with a
 register-port reset may still see a ``cfg_ack`` before the reset takes
 effect.
 
