@@ -586,7 +586,9 @@ core_reset        core reset alone in mid-tile, every register read first after,
                   then a one-edge pulse while the engine holds pixels
 cfg_reset         register-port reset alone at 15 phases of a handshake
 config_change     frame start in the middle of a 32-register update and commit
-malformed         each error of interface section 2.4 between good tiles
+malformed         each error of interface section 2.4 between good tiles, then a
+                  clear of STATUS.BAD_TILE or BAD_TILES with a one-beat bad tile
+                  swept from 13 ns before to 37 ns after cfg_req, in 5 ns steps
 malformed_storm   bad tiles while the pixel stream is stalled
 loading           LOAD_FRAC 0, 0xFFFF, default and 1, zero input, full scale,
                   near-singular covariance

@@ -34,16 +34,25 @@ localparam real    LONG_RESET    = 120.0;
 localparam integer SWEEP_GAP     = 2;
 localparam integer TIMING_RUNS   = 4;
 
-localparam logic [7:0]  ADDR_CONTROL = 8'h01;
-localparam logic [7:0]  ADDR_STATUS  = 8'h02;
-localparam logic [7:0]  ADDR_Z0      = 8'h05;
-localparam logic [7:0]  ADDR_X0      = 8'h07;
-localparam logic [7:0]  ADDR_SIN7    = 8'h27;
-localparam logic [7:0]  ADDR_SIN9    = 8'h29;
+localparam integer CLEAR_LEAD    = 2;
+localparam integer CLEAR_STEPS   = 11;
+localparam real    CLEAR_FIRST   = -13.0;
+localparam real    CLEAR_STEP    = 5.0;
+localparam real    FOUND_MARGIN  = 5.0;
 
-localparam logic [31:0] OLD_VALUE    = 32'h0000_1111;
-localparam logic [31:0] NEW_VALUE    = 32'h0000_7007;
-localparam logic [31:0] HELD_VALUE   = 32'h0000_91AC;
+localparam logic [7:0]  ADDR_CONTROL     = 8'h01;
+localparam logic [7:0]  ADDR_STATUS      = 8'h02;
+localparam logic [7:0]  ADDR_TILE_PIXELS = 8'h03;
+localparam logic [7:0]  ADDR_Z0          = 8'h05;
+localparam logic [7:0]  ADDR_X0          = 8'h07;
+localparam logic [7:0]  ADDR_BAD_TILES   = 8'h0A;
+localparam logic [7:0]  ADDR_SIN7        = 8'h27;
+localparam logic [7:0]  ADDR_SIN9        = 8'h29;
+
+localparam logic [31:0] OLD_VALUE        = 32'h0000_1111;
+localparam logic [31:0] NEW_VALUE        = 32'h0000_7007;
+localparam logic [31:0] HELD_VALUE       = 32'h0000_91AC;
+localparam logic [63:0] BAD_HEADER       = 64'h0000_0000_0000_0020;
 
 // ==================================================================
 // Clocks and resets
@@ -1233,6 +1242,127 @@ task automatic reset_sweep();
 endtask
 
 // ==================================================================
+// Clear swept across a bad tile
+// ==================================================================
+
+real clear_seen_time = 0.0;
+bit  clear_request_q = 1'b0;
+
+// first cfg_clk edge that samples a new request
+always @(posedge cfg_clk) begin
+  if (cfg_req && !clear_request_q)
+    clear_seen_time = $realtime;
+  clear_request_q = cfg_req;
+end
+
+int clear_steps    = 0;
+int clear_failures = 0;
+
+// An angle 0 header with s_axis_tlast high is a bad tile of one beat.
+task automatic send_bad_tile(input real delay, output real handshake);
+  expect_pixel.push_back({1'b1, 1'b0, 32'd0});
+  epoch_size[epoch]++;
+
+  #(delay);
+  @(posedge core_clk);
+  #(CORE_SKEW);
+  s_axis_tvalid = 1'b1;
+  s_axis_tuser  = 1'b1;
+  s_axis_tlast  = 1'b1;
+  s_axis_tdata  = BAD_HEADER;
+  @(posedge core_clk);
+  while (s_axis_tready !== 1'b1)
+    @(posedge core_clk);
+  handshake = $realtime;
+  #(CORE_SKEW);
+  s_axis_tvalid = 1'b0;
+  s_axis_tlast  = 1'b0;
+  beats_sent++;
+endtask
+
+// A bad tile counts as found by FOUND_MARGIN after its beat's handshake,
+// about twice the two core_clk cycles the packer takes. The after side
+// needs no margin, because no error is found before its beat.
+task automatic clear_step(input bit counter, input real offset, output int side);
+  logic [7:0]  address = counter ? ADDR_BAD_TILES : ADDR_STATUS;
+  logic [31:0] got;
+  real         handshake;
+  real         beat;
+  real         latest;
+  real         ack;
+  bit          kept;
+  string       problem = "";
+
+  // A step starts as the previous access returns, a skew after a cfg_clk
+  // edge, and raises its request CLEAR_LEAD periods later. The lead lets
+  // the port go idle, which the bound on the access time assumes.
+  fork
+    begin
+      repeat (CLEAR_LEAD - 1)
+        @(posedge cfg_clk);
+      register_write(address, counter ? 32'd0 : 32'h2);
+    end
+    send_bad_tile(CLEAR_LEAD * CFG_PERIOD + offset - core_period, handshake);
+  join
+
+  // side of the access
+  beat   = handshake - sweep_request_time;
+  latest = clear_seen_time + 2.0 * CFG_PERIOD - sweep_request_time;
+  ack    = sweep_ack_time - sweep_request_time;
+  if (beat + FOUND_MARGIN < 0.0)
+    side = SIDE_BEFORE;
+  else if (beat > latest)
+    side = SIDE_AFTER;
+  else
+    side = SIDE_WINDOW;
+
+  // Either outcome is allowed in the window, so only the sides are read.
+  if (side != SIDE_WINDOW) begin
+    while ($realtime < handshake + FOUND_MARGIN)
+      @(posedge cfg_clk);
+    cfg_access(1'b0, address, 32'd0, got);
+    kept = counter ? got != 32'd0 : got[1];
+    if (side == SIDE_BEFORE && kept)
+      problem = "bad tile found before the request survived the clear";
+    else if (side == SIDE_AFTER && !kept)
+      problem = "bad tile found after the access was cleared";
+    else if (counter && got > 32'd1)
+      problem = $sformatf("one bad tile counted %0d times", got);
+  end
+
+  if (problem != "") begin
+    problem = {", FAILED: ", problem};
+    clear_failures++;
+  end
+  clear_steps++;
+  $display("clear sweep: %s beat at %6.2f ns, access by %5.2f, cfg_ack %5.2f, %s%s%s",
+           counter ? "BAD_TILES" : "STATUS   ", beat, latest, ack, side_name(side),
+           side == SIDE_WINDOW ? "" : $sformatf(", read %08h", got), problem);
+endtask
+
+task automatic clear_sweep();
+  int tally[3] = '{0, 0, 0};
+  int side;
+
+  // one pixel a tile, loaded at the first bad tile's frame start
+  register_write(ADDR_TILE_PIXELS, 32'd1);
+  register_write(ADDR_CONTROL, 32'd1);
+
+  for (int index = 0; index < CLEAR_STEPS; index++) begin
+    clear_step(index % 2 == 1, CLEAR_FIRST + CLEAR_STEP * index, side);
+    tally[side]++;
+  end
+
+  $display("clear sweep: %0d steps of %0.1f ns: %0d before, %0d window, %0d after, %0d failed",
+           clear_steps, CLEAR_STEP, tally[SIDE_BEFORE], tally[SIDE_WINDOW], tally[SIDE_AFTER],
+           clear_failures);
+  if (clear_failures > 0)
+    fail($sformatf("clear sweep: %0d of %0d steps failed", clear_failures, clear_steps));
+  if (tally[SIDE_BEFORE] == 0 || tally[SIDE_AFTER] == 0)
+    fail("clear sweep: no step on one side of the window");
+endtask
+
+// ==================================================================
 // Main sequence
 // ==================================================================
 
@@ -1329,6 +1459,8 @@ initial begin
   end else begin
     play_stim();
   end
+  if (test_name == "malformed")
+    clear_sweep();
   wait_drain();
 
   if (test_name == "core_reset")
