@@ -260,33 +260,33 @@ takes each SRAM at 3 mW. Both figures are given in section 6.
 6 Figures of the Signed-off Layout
 ==================================
 
-The figures below describe the layout in this repository, run full-4
-(views committed at 7f56fd5), which was signed off and from which the
+The figures below describe the layout in this repository, run full-5
+(views committed at a262c1a), which was signed off and from which the
 hand-off views are written. They are renewed with each signed-off run.
-Release 1.0 (run rel-3, commit ed303a4) has the same outline, pins and
-constraints.
+Releases 1.0 (run rel-3) and 1.1 (run full-4) have the same outline, pins
+and constraints, and the RTL before the register-port mend.
 
 ===================================  ==========================================  ======
 Figure                               Value                                       Run
 ===================================  ==========================================  ======
-Power on the workload run, TT        83.6 mW, of which 43.9 mW SRAM              full-4
-Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.25% (8.7 mV)     full-4
-Static drop, estimate                VDD 1.84%, VSS 1.69%                        full-4
-Strap track share M6 / M7            13.1% / 22.1% over the L                    full-4
-SLVT share                           26.9% of 119,990 logic cells                full-4
-Utilization                          53.9% over the L                            full-4
-Worst setup / hold slack             +19.9 ps (SS, func) / +11.2 ps (FF)         full-4
-Worst slew                           306.8 ps against 320 ps                     full-4
-core_clk insertion at SS / TT / FF   543.0 / 408.9 / 333.4 ps at the flop mean   full-4
-Scan chains                          8 chains of 1,707 to 1,708 flops            full-4
+Power on the workload run, TT        83.0 mW, of which 43.9 mW SRAM              full-5
+Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.23% (8.6 mV)     full-5
+Static drop, estimate                VDD 1.85%, VSS 1.74%                        full-5
+Strap track share M6 / M7            13.1% / 22.1% over the L                    full-5
+SLVT share                           26.8% of 120,246 logic cells                full-5
+Utilization                          53.9% over the L                            full-5
+Worst setup / hold slack             +23.4 ps (SS, func) / +12.2 ps (FF)         full-5
+Worst slew                           308.5 ps against 320 ps                     full-5
+core_clk insertion at SS / TT / FF   570.0 / 419.2 / 334.8 ps at the flop mean   full-5
+Scan chains                          8 chains of 1,708 to 1,709 flops            full-5
 ===================================  ==========================================  ======
 
 The map below gives the VDD drop of the estimate over the block, from
-``make ir-final`` on the final database of run full-4. The worst point,
-12.91 mV at (281.8, 24.0) um, lies in the east half of the lower arm.
+``make ir-final`` on the final database of run full-5. The worst point,
+12.92 mV at (233.1, 15.9) um, lies in the east half of the lower arm.
 
 .. image:: ir_map_vdd.png
-   :alt: static VDD drop over the block, run full-4
+   :alt: static VDD drop over the block, run full-5
    :width: 100%
 
 7 Hand-off Views
@@ -299,9 +299,9 @@ The map below gives the VDD drop of the estimate over the block, from
 ``build/mvbf_slice/views/``, and ``make views-update`` copies the abstract,
 the timing models, the constraints and the bump feed points into ``views/``.
 Sign-off compares each committed view with the one just built. The
-Liberty models in ``views/`` were written by run full-4; the abstract, the
-constraints and the bump feed points are the files that runs rel-2 and
-rel-3 (release 1.0) wrote, and full-4 built them unchanged.
+Liberty models and the constraints in ``views/`` were written by run
+full-5; the abstract and the bump feed points are the files that runs rel-2
+and rel-3 (release 1.0) wrote, and full-5 built them unchanged.
 The layout, netlists, parasitics and chain list are taken from the build
 folder. The table gives each view and how it is read.
 
@@ -412,14 +412,14 @@ The table lists what integration must know of the signed-off block.
 ======================  ===================================================================
 Item                    Status
 ======================  ===================================================================
-Cell count              107,581 logic cells at synthesis (run synth-6) against the
+Cell count              107,602 logic cells at synthesis (run full-5) against the
                         specification's planned size of about 52,000. The limit of 104,000
                         is met, and the outline is sized for the real count.
 DRC                     Sign-off runs the deck on a sample of 143 of the die's 714 windows
-                        (runs rel-3 and full-4). The kit has no antenna rules, so
+                        (runs rel-3, full-4 and full-5). The kit has no antenna rules, so
                         antennas are not checked.
-RTL equivalence         4 of 42,237 compare points rest on 20,000 cycles of random
-                        simulation, not on a proof (runs rel-3 and full-4).
+RTL equivalence         5 of 42,249 compare points rest on 20,000 cycles of random
+                        simulation, not on a proof (run full-5).
 Power                   The activity comes from a simulation without cell delays, so
                         glitch power is left out of the power and the drop.
 SRAM                    The SRAM has a typical view only. Its timing carries a 10% derate
@@ -432,10 +432,18 @@ Hold at the outputs     Each model holds a single clock-to-output table, the lat
 Setup and hold checks   The models' setup and hold constraints are scalars taken at one
                         input slew, so a slower driver at a pin is not seen.
 Scan capture            Not a signed-off mode (section 2.1).
-Timing model check      On the views of run full-4 every port of the func and shift models
-                        at SS and FF is within the check's tolerance of 3 ps + 2% of the
-                        path delay (worst 0.43 of it). The tolerance admits optimistic
-                        errors of up to 2.7 ps of hold (``scan_in[7]``, func, SS) and
-                        2.2 ps of setup (``s_axis_tdata[0]``, func, SS) (run rel-1).
+Timing model check      On the views of run full-5 the check fails on the core_clk ports at
+                        SS and FF (12 to 40 ps): its flat reference drops the wire of the
+                        net from the ``core_clk`` pin to the root buffer, which the models
+                        hold. Every cfg_clk port agrees. On full-4's views every port
+                        passed (worst 0.43 of the tolerance of 3 ps + 2% of the path delay).
+                        The tolerance admits optimistic errors of up to 2.7 ps of hold
+                        (``scan_in[7]``, func, SS) and 2.2 ps of setup (``s_axis_tdata[0]``,
+                        func, SS) (run rel-1).
+Register port at a      An access whose ``cfg_ack`` falls due within two ``cfg_clk``
+core reset              cycles and one ``core_clk`` cycle after a core reset takes effect
+                        can complete while the reset holds, and a read can then return
+                        the value from before the reset (MVBF Slice Interface
+                        Specification, section 5).
 Margins                 Setup, hold and slew margins are thin (section 6).
 ======================  ===================================================================

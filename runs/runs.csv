@@ -62,3 +62,12 @@ full-4,7115876,eco func,4,107581,,15.1,,13.0,0,0,69718,from +9.2 ps: 4 slew buff
 full-4,7115876,eco vt,4,107581,,17.9,,11.1,,,69718,4 cells swapped to SLVT on the final route; setup from +0.6 ps on the new extraction; 368 s
 full-4,7f56fd5,sign-off,4,107581,16946,19.9,0,11.2,,0,69718,SIGNOFF PASS (29 checks); own checks 6 of 6; 2280 hold cells; spread 70.9 ps at SS; worst slew 306.8 ps of 320; 119990 logic cells in the layout; 83.6 mW; views committed as 7f56fd5 after the make call was stopped once past the views
 full-4,8cfc80d,release,4,107581,16946,19.9,0,11.2,,0,69718,signoff run --release -j 8 on full-4's build: SIGNOFF PASS (30 checks; record 22 of 22); release 1.1
+full-5,11f24ff,synthesis,4,107602,14902,,,,,,,register-port reset mend; netlist equal byte for byte when synthesized again at a262c1a
+full-5,11f24ff,placement,4,107602,,18.6,,,,,69718,ideal clocks
+full-5,11f24ff,tree repair,4,107602,,-0.2,,6.8,,,69718,1627 hold cells in shift; 55 setup buffers and 1 hold cell in func
+full-5,11f24ff,global route,4,107602,,-3.5,,10.0,0,,69718,103 hold cells in shift; 162 setup buffers and 19 hold cells in func
+full-5,11f24ff,detailed route,4,107602,,,,,,0,69718,2464 s at 12 threads
+full-5,11f24ff,eco shift,4,107602,,,,,,0,69718,494 HB4xp67 hold cells; 0 shared ties; whole block routed to 0 violations in 2904 s
+full-5,11f24ff,eco func,4,107602,,15.2,,13.0,,0,69718,from -12.0 ps: 4 slew buffers in 4 nets; 2 Vt swaps and 1 pin swap for setup; 60 HB4xp67 hold cells; 3403 s; slacks on the pass's own view
+full-5,11f24ff,eco vt,4,107602,,16.9,,12.5,,,69718,9 cells swapped on the final route; setup from +11.7 ps; 412 s
+full-5,a262c1a,sign-off,4,107602,16938,23.4,0,12.2,,0,69718,SIGNOFF PASS (29 checks); own checks 5 of 6 (timing model check failed: core_clk input port net without its wire in the flat reference); 2304 hold cells; spread 46.8 ps at SS; worst slew 308.5 ps of 320; 120246 logic cells in the layout; 83.0 mW

@@ -14,78 +14,69 @@ factorization and sends one compounded IQ pixel every 10 L core cycles on a
 
 ## Status
 
-Release 1.1 is tagged `v1.1` (the record of release 1.1). Its layout,
-views and sign-off figures, the ones in this repository, come from run
-full-4 (the record of run full-4): a fresh clone with the locked limits
-beside it and an empty build folder, in which `make signoff
-SIGNOFF_ARGS=--record` ran from synthesis to the views at commit 7115876,
-stopped once so that the Liberty views it built could be committed
-(7f56fd5), and was then called again, with every stage up to date by its
-key, for the own checks and `signoff run`. It ended in
+The layout, views and sign-off figures in this repository come from run
+full-5 (the record of run full-5), the first layout of the RTL with the
+register-port mend: a register access that a core reset hits after the core
+has acknowledged it is withdrawn and started again after the reset (MVBF
+Slice Interface Specification, section 5). Full-5 ran `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with the locked limits beside it and
+an empty build folder, from synthesis to the views at commit 11f24ff; the
+views it built were committed (a262c1a) and the same call ran again, every
+stage up to date by its key, for the own checks and `signoff run`. It ended
+in
 
-    signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: own checks 5 passed, 1 failed; SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with the pending list empty and the `die_area` goal passing at
-69,718.3 um2, and `signoff run --release` on the same build (commit
-8cfc80d) ended in
+69,718.3 um2. The own check that failed is the timing model check (open
+items below). Full-5 is not released: release 1.1 (tag `v1.1`, the record
+of release 1.1) is run full-4's layout of the RTL before the mend, and
+release 1.0 (tag `v1.0`) is run rel-3's. The mend went through a new run,
+not an ECO, so no ECO patch or script was added.
 
-    SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
-
-Against release 1.0 (commit ed303a4, tag `v1.0`, run rel-3)
-the flow now repairs hold with the kit's delay cells, lets the ECO passes'
-incremental global route keep overflow that the whole-block detailed route
-then clears, and ends with a threshold-swap stage on the final route:
-
-| Figure | rel-3 (release 1.0) | full-4 |
+| Figure | full-4 (release 1.1) | full-5 |
 |---|---|---|
-| Setup, func at SS (sign-off / flow) | +9.5 / +1.2 ps | +19.9 / +17.9 ps |
-| Hold at SS / TT / FF | +34.0 / +20.0 / +8.6 ps | +34.1 / +20.2 / +11.2 ps |
-| Hold cells in the layout | 3,502 BUFx2 | 2,280 HB4xp67 |
-| Logic cells in the layout | 121,218 | 119,990 |
-| Worst slew (limit 320 ps) | 317.4 ps | 306.8 ps |
-| Power at TT, static drop VDD / VSS | 83.66 mW, 1.48% / 1.25% | 83.58 mW, 1.48% / 1.25% |
-| core_clk spread SS / TT / FF | 70.4 / 47.7 / 39.9 ps | 70.9 / 47.8 / 37.8 ps |
-| Detailed route, ECO shift, ECO func (rel-3 on a slower, shared machine) | 6,027, 5,913, 6,743 s | 2,971, 3,161, 3,332 s |
-
-Every stage of full-4 through the ECO shift pass repeated run full-3, an
-earlier clean run of the same flow whose build folder was lost before its
-ECO func pass. Full-3 showed two faults that commits 223ed51 and 7115876
-fixed: its ECO shift pass stopped with GRT-0116 on the overflow of its
-incremental global route, and the pass then printed "0 congestion markers"
-where the router had written no report. The pass now says that no report
-was written and points to the route's overflow table (1 in the shift pass,
-0 in the func pass).
+| Setup, func at SS (sign-off / flow) | +19.9 / +17.9 ps | +23.4 / +16.9 ps |
+| Hold at SS / TT / FF | +34.1 / +20.2 / +11.2 ps | +31.7 / +18.8 / +12.2 ps |
+| Hold cells in the layout | 2,280 HB4xp67 | 2,304 HB4xp67 |
+| Logic cells in the layout | 119,990 | 120,246 |
+| Worst slew (limit 320 ps) | 306.8 ps | 308.5 ps |
+| Power at TT, static drop VDD / VSS | 83.58 mW, 1.48% / 1.25% | 83.05 mW, 1.48% / 1.23% |
+| core_clk spread SS / TT / FF | 70.9 / 47.8 / 37.8 ps | 46.8 / 33.1 / 29.9 ps |
+| Detailed route, ECO shift, ECO func | 2,971, 3,161, 3,332 s | 2,464, 2,904, 3,403 s |
 
 ## Targets
 
 The table gives each target of the specification against the measured
-figure, with the run and commit that made it. Full-4's figures are of the
-layout in this repository (release 1.1); release 1.0 is run rel-3.
+figure, with the run and commit that made it. Full-5's figures are of the
+layout in this repository; release 1.1 is run full-4 and release 1.0 run
+rel-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +19.9 ps at SS in func (`u_cov/sample_q[34]` into `u_cov/g_lag[2].u_mult/a_q[31]`); the flow's own extraction reads +17.9 ps | full-4, 7f56fd5 |
-| Hold at SS, TT and FF | met | met: worst +34.1 / +20.2 / +11.2 ps at SS / TT / FF, both modes | full-4, 7f56fd5 |
-| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-4, 7f56fd5 |
-| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-4, 7f56fd5 |
-| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-4, 7f56fd5 |
-| Clock tree | built, port registers near the mean | core_clk flops 516.2 to 587.1 ps at SS (spread 70.9 ps, 47.8 at TT, 37.8 at FF), SRAM clock pins 22 to 75 ps ahead of the mean by design | full-4, 7f56fd5 |
-| Modes, scan | func and shift, 8 chains | 8 chains of 1,707 to 1,708 flops, lockup latch in chain 7; scan flush passes every chain | full-4, 7f56fd5 |
-| Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%); die_area goal (at most 69,720 um2) passes at 69,718 um2 | full-4, 7f56fd5 |
-| Starting utilization | 52% | 51.9% over the L at synthesis, 53.9% in the final layout | full-4, 7f56fd5 |
+| Core clock at SS with OCV | 875 MHz (1142.857 ps) | met: setup WNS +23.4 ps at SS in func (`u_delay/pix_valid` into the enable of `u_cov/u_gate_sample`); the flow's own extraction reads +16.9 ps | full-5, a262c1a |
+| Hold at SS, TT and FF | met | met: worst +31.7 / +18.8 / +12.2 ps at SS / TT / FF, both modes | full-5, a262c1a |
+| Uncertainty setup / hold | 34 / 8 ps | in the SDC, `sdc` 21 of 21 passed | full-5, a262c1a |
+| Register-port clock | 100 MHz, asynchronous | bounded crossings, `constrained` 19 of 19 and `crossings` passed | full-5, a262c1a |
+| Register port against a core reset | no port accepts a transfer while the logic behind it is in reset | met outside the synchronizer's window of interface section 5, not within it (open items); `reset_sweep` passes 140 of 140 steps against that section | full-5, a262c1a |
+| Port budgets | 400 ps, 570 ps, 4.5 ns | from the mean clock arrival, `clocks` passed | full-5, a262c1a |
+| Clock tree | built, port registers near the mean | core_clk flops 545.3 to 592.1 ps at SS (spread 46.8 ps, 33.1 at TT, 29.9 at FF); SRAM clock pins 55 to 84 ps ahead of the mean, but bank 1's 35.6 ps behind it | full-5, a262c1a |
+| Modes, scan | func and shift, 8 chains | 8 chains of 1,708 to 1,709 flops, lockup latch in chain 7; scan flush passes every chain | full-5, a262c1a |
+| Outline | L, 1.6:1, notch at the northeast | 334.0 x 208.7 um, notch 167.0 x 104.2 um (25%); die_area goal (at most 69,720 um2) passes at 69,718 um2 | full-5, a262c1a |
+| Starting utilization | 52% | 51.9% over the L at synthesis, 53.9% in the final layout | full-5, a262c1a |
 | Pin edges and layers | by interface, M4 and M5 | all 201 signal pins on their edges and layers | full-1, 04ca262 |
-| SLVT share | at most 35% | 26.9% of 119,990 logic cells | full-4, 7f56fd5 |
-| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | full-4, 7f56fd5 |
-| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.25% in sign-off at 83.6 mW, fed at the bump plan's points; own estimate 1.84% / 1.69% | full-4, 7f56fd5 |
-| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 120,345 signal nets, 0 shorts, 0 violations, 765,285 um of wire), `drc` (258 rules on 143 of 714 windows) and `lvs` passed | full-4, 7f56fd5 |
-| Cell count | about 52,000 | 107,581 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | synth-6, 4f4ae08 |
-| Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles, `SUBARRAY_LEN` = 4 | so-final2, 4f4ae08 |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 30 of 30 (20 and 26 set aside by rule and redrawn), 18 of 20 | full-4, 7f56fd5 |
-| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 4 of 42,237 points by random simulation); `gatesim` 22 of 22 passed | full-4, 7f56fd5 |
+| SLVT share | at most 35% | 26.8% of 120,246 logic cells | full-5, a262c1a |
+| Strap track share M6 / M7 | at most 15% / 25% | 13.1% / 22.1% over the L | full-5, a262c1a |
+| Static IR drop | at most 3% a rail | VDD 1.48%, VSS 1.23% in sign-off at 83.0 mW, fed at the bump plan's points; own estimate 1.85% / 1.74% | full-5, a262c1a |
+| Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 120,650 signal nets, 0 shorts, 0 violations, 769,495 um of wire), `drc` (143 of 714 windows) and `lvs` passed | full-5, a262c1a |
+| Cell count | about 52,000 | 107,602 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | full-5, 11f24ff |
+| Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles on average, `SUBARRAY_LEN` = 4 | full-5, a262c1a |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.4%; 29 of 30 (26 set aside by rule and redrawn), 18 of 20 | full-5, a262c1a |
+| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 5 of 42,249 points by random simulation); `gatesim` 24 of 24 passed | full-5, a262c1a |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
-| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 306.8 ps (limit 320), worst load 19.15 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-4, 7f56fd5 |
-| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes all 1,568 port checks at SS and FF (worst 0.43 of its tolerance) | full-4, 7f56fd5 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 6 of 6 passed; `--release` SIGNOFF PASS, 30 passed, `record` 22 of 22 | full-4, 7f56fd5 and 8cfc80d |
+| Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 308.5 ps (limit 320), worst load 21.15 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-5, a262c1a |
+| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check fails on the core_clk ports at SS and FF (12 to 40 ps, open items) | full-5, a262c1a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 5 of 6 passed (timing model check failed) | full-5, a262c1a |
 
 ## Hand-off views
 
@@ -107,8 +98,9 @@ section 7, say how each view is read.
 | Scan chain order with `scan_in` and `scan_out` of each chain | `mvbf_slice_scan.txt` | built only |
 
 The Liberty models are checked against the flat netlist and its SPEF by
-`make timing-model` (an own check of `make signoff`); on full-4's views every
-port of both modes passes at SS and FF. `make timing-model-selftest` plants
+`make timing-model` (an own check of `make signoff`). On full-4's views
+every port of both modes passed at SS and FF; on full-5's the core_clk ports
+fail (open items). `make timing-model-selftest` plants
 seven faults (a removed arc, a moved delay, a removed port and broken or
 missing files) and must catch each for its reason.
 
@@ -162,41 +154,56 @@ the Python packages.
 
 ## Open and known weak
 
-- Hold cells: 2,280 in full-4's layout (1,304 and 1 in the tree repair,
-  139 and 40 at global route, 730 and 66 in the ECO passes), under the aim
-  of 3,000, against 17,938 in eco-2 and 3,502 in release 1.0. The ECO
-  shift pass still adds 730: the scan links within one clock leaf keep
-  about 16 to 20 ps of hold at FF on the global route's estimate, and the
-  routed wires put 821 endpoints under the pass's 13 ps margin.
-- core_clk spread at the flops: 70.9 ps at SS (47.8 TT, 37.8 FF) in
-  full-4, against 113.7 ps in eco-2 and an aim of about 50 ps, missed
-  after three tries: the tree of full-2 (113.7 to 70.9 ps), and the trials
-  tree-1 and tree-2, which met the aim on the tree's estimate (35.1 and
-  34.1 ps at SS) but put one SRAM clock late and cost hold cells, so
-  neither is in the flow. What limits it is the tree stage's trim: the
-  saved tree spreads over 80 ps at SS on its own estimate where the trim
-  reports 26 ps; the SRAM clock drivers, tapped after the trim, add
-  19 ps, and the legalization or the trim's timing session the remaining
-  35 ps, not split yet. The global route adds no spread (the record of
-  run tree-1).
-- Electrical: the ECO func pass of full-4 still repaired slew on the
-  routed wires, four buffers in three nets in and beside engine slot 1
-  (worst 373.6 ps against 320 ps, on the loads of `u_engine/_00052_`, a
-  NOR2x2 with 16 loads). The flow before routing does not yet size a
-  weak driver on a long net with many loads for the detour and via
-  stacks of its routed wire (the records of runs full-2, section 4.4, and
-  full-4, section 4.4). After the ECO passes the worst slew is 306.8 ps.
-- Margins are met in full-4: setup +19.9 ps at SS in sign-off (+17.9 ps
-  on the flow's extraction) against the +15.1 ps kept from eco-2, hold
-  +11.2 ps at FF against +8.0 ps. The setup rests on the threshold-swap
-  stage, which raised the flow's figure from +0.6 to +17.9 ps with four
-  swaps.
-- Release 1.0 (tag `v1.0`) is rel-3's layout; release 1.1 (tag `v1.1`)
-  and the views and figures of this repository are full-4's.
-- Cell count: 107,581 logic cells at synthesis against the specification's
+- Register port against a core reset: an access that the core has
+  acknowledged when a core reset hits it is withdrawn and started again
+  after the reset (MVBF Slice Interface Specification, section 5). The port
+  learns of the reset through a two-flop synchronizer, so an access whose
+  `cfg_ack` rises from two `core_clk` cycles before the reset takes effect
+  to two `cfg_clk` cycles and one `core_clk` cycle after it can still
+  complete on its first acknowledge: its `cfg_ack` can rise while the
+  reset holds, and a read can return the value from before the reset. The
+  requirement that no port accepts a transfer while the logic behind it is
+  in reset is therefore not met by the register port in that window.
+  Closing it would need an unsynchronized path from the core reset to
+  `cfg_ack` or `cfg_rdata`. The bench run `reset_sweep` judges every step
+  of its sweep against this window (71 of its 140 steps fall in it).
+- Timing model check: on full-5's views the core_clk ports differ between
+  the check's flat reference and the models by 12 to 40 ps at SS and FF in
+  both modes (`m_axis_tlast` clock-to-output at SS 510.9 ps flat against
+  550.7 ps model); every cfg_clk port agrees. The difference is the delay of
+  the root buffer `clkbuf_0_core_clk` (22.2 ps in the flat wrapper against
+  61.2 ps in the models' session): the net from the `core_clk` pin to it
+  carries 15.8 fF of wire, which the check's wrapper drops for input port
+  nets while it carries it for output port nets. The models are taken to
+  be right, but no passing check shows it yet (the record of run full-5,
+  section 6).
+- Electrical: the ECO func pass of full-5 still repaired slew, four buffers
+  in four nets (`u_engine/_00383_`, `u_engine/g_slot[0].u_slot/_04573_`,
+  `u_delay/net17180` and one more). The same nets read 255.8 to 274.5 ps on
+  the global route, where the repair works to the full 320 ps limit, so a
+  net between about 250 and 320 ps there can end over the limit once
+  routed (the records of runs full-2, section 4.4, and full-5, section 5).
+  After the ECO passes the worst slew is 308.5 ps.
+- Hold cells: 2,304 in full-5's layout (1,627 and 1 in the tree repair,
+  103 and 19 at global route, 494 and 60 in the ECO passes), under the aim
+  of 3,000.
+- core_clk spread at the flops: 46.8 ps at SS (33.1 TT, 29.9 FF) in full-5,
+  within the aim of about 50 ps, against 70.9 ps in full-4 with the same
+  tree stage. No flow change made it, so it may not repeat: three tries
+  at the tree stage (full-2's tree, tree-1 and tree-2) did not meet the aim
+  (the records of runs tree-1 and tree-2). In full-5 bank 1's SRAM clock
+  arrives 35.6 ps after the flop mean at SS where the others lead it.
+- Margins are met in full-5: setup +23.4 ps at SS in sign-off (+16.9 ps on
+  the flow's extraction) against the +15.1 ps kept from eco-2, hold
+  +12.2 ps at FF against +8.0 ps. The flow's setup rests on the
+  threshold-swap stage (+11.7 to +16.9 ps with nine swaps).
+- Releases: release 1.0 (tag `v1.0`) is rel-3's layout and release 1.1
+  (tag `v1.1`) full-4's, both of the RTL before the register-port mend.
+  Full-5, the layout in this repository, has not been released.
+- Cell count: 107,602 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
-- `rtl` passes, but 4 of its 42,237 compare points rest on 20,000 random
+- `rtl` passes, but 5 of its 42,249 compare points rest on 20,000 random
   cycles, not on a proof.
 - `drc` runs the deck on 143 of the die's 714 windows, as sign-off draws
   them; the `antenna` check does not apply, since the kit has no antenna
@@ -204,24 +211,25 @@ the Python packages.
 - SRAM power and drop rest on the SRAM's stated power (typical view only);
   activity comes from a run without cell delays, so glitch power is left
   out.
-- In full-4's sign-off the draw over all logic caught 30 of 30 mutants,
-  with mutants 20 and 26 set aside by the sign-off's rule (a change of a
-  RAM's idle pins, unused reads, order of words or scan mode) and redrawn.
-  In release 1.0's sign-off the draw caught 29 of 30. Survivor 20 holds
-  the chip enable of bank 3's SRAM at 1 (rtl/sram_256x128.v:14). Run mut20-1
-  of the mutant-equivalence check (commit 6ac9f78) finds it equivalent at
-  the outputs. Lockstep simulation over the eight seeds shows no mismatch
-  in 1,572,665 cycles in which bank 3's enable differs, 1,415,559 of them
-  with different read data. A proof on the bank unit (k-induction, 44 s)
-  shows that both units write alike and that wr_ready and the pixel bus
-  are equal from the last step of a pixel until the next rd_go. It assumes
-  scan_en at 0, as the sign-off simulation holds it, and no even read
-  request in steps 1 to 10 of a pixel, which the lockstep run counts and
-  never sees. After a core reset the bus can differ, because the reset
-  clocks the read registers, but no pixel is taken before the next full
-  pixel has run. Two planted neighbours (bank 3's enable stuck at 0, its
-  read register clocked a cycle early) are reported as not equivalent by
-  both. With scan_en at 0 the mutant changes power only.
+- In full-5's sign-off the draw over all logic caught 29 of 30 mutants,
+  with mutant 26 set aside by the sign-off's rule and redrawn. The survivor,
+  21, holds the chip enable of bank 3's SRAM at 1 (rtl/sram_256x128.v:14);
+  it is the mutant that earlier draws numbered 20 (in full-4 it was set
+  aside by rule). Run mut20-1 of the mutant-equivalence check (commit
+  6ac9f78) finds it equivalent at the outputs. Lockstep simulation over the
+  eight seeds shows no mismatch in 1,572,665 cycles in which bank 3's
+  enable differs, 1,415,559 of them with different read data. A proof on
+  the bank unit (k-induction, 44 s) shows that both units write alike and
+  that wr_ready and the pixel bus are equal from the last step of a pixel
+  until the next rd_go. It assumes scan_en at 0, as the sign-off simulation
+  holds it, and no even read request in steps 1 to 10 of a pixel, which the
+  lockstep run counts and never sees. After a core reset the bus can
+  differ, because the reset clocks the read registers, but no pixel is
+  taken before the next full pixel has run. Two planted neighbours (bank
+  3's enable stuck at 0, its read register clocked a cycle early) are
+  reported as not equivalent by both. With scan_en at 0 the mutant changes
+  power only. The draw on the mended register file first left a survivor
+  in the repeated write; the `malformed` run now catches it.
 - Two control mutants survive in the draw, below the bar (18 of 20 caught,
   MVBF Slice Specification, section 13.2). Sign-off's proof of each ran out
   of time. `make mutant-equivalence` finds both equivalent at the outputs:
@@ -229,9 +237,9 @@ the Python packages.
   random core resets of one to three cycles shows no mismatch, and a proof
   on the engine shows that the mutated logic changes no write that is
   read. Its self-test plants four mutants that change outputs, two in the
-  engine and two in the bank unit, and sees each reported. The proof of survivor 99 took 54 to 815 s in trials against a
-  limit of 900 s. The survivors are 99, the core reset synchronizer's
-  output held at 1 as the condition that clears `u_engine.u_mac.valid`
-  (rtl/engine_mac.v:42), and 102, a slot's clock gate enable held on
-  (rtl/factorization_engine.v:128).
+  engine and two in the bank unit, and sees each reported. The proof of
+  survivor 99 took 54 to 815 s in trials against a limit of 900 s. The
+  survivors are 99, the core reset synchronizer's output held at 1 as the
+  condition that clears `u_engine.u_mac.valid` (rtl/engine_mac.v:42), and
+  102, a slot's clock gate enable held on (rtl/factorization_engine.v:128).
 - The `lock` check reads N/A in a clone whose parent folder holds no lock.
