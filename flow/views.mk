@@ -141,7 +141,8 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # ------------------------------------------------------------------
 # The models of SS and FF, with their early copies, against the netlist
 # and parasitics of the same views (Timing Model Check). The self-test
-# plants faults in copies of the func model at SS. The clock gate copies
+# plants faults in copies of the func model at SS and drops the core_clk
+# port net from the wrapper SPEF. The clock gate copies
 # of the sequential views are read, not made: a rule on them would remake
 # them with the platform each time.
 

@@ -98,7 +98,7 @@ mkdir -p "$OUT/$RUN"
 for mode in $MODES; do
     "$PYTHON" "$HERE/make_wrapper.py" --netlist "$NETLIST" --spef "$SPEF" --mode "$mode" \
         --verilog "$OUT/$RUN/wrapper_$mode.v" --ports "$OUT/$RUN/ports_$mode.tsv" \
-        --wrapper-spef "$OUT/$RUN/wrapper_$mode.spef" \
+        --wrapper-spef "$OUT/$RUN/wrapper_$mode.spef" --nets "$OUT/$RUN/nets_$mode.tsv" \
         || fail "no wrapper for mode $mode"
 done
 
@@ -108,7 +108,7 @@ time_wrapper() {
     rm -f "$4"
     TM_VIEW=$1 TM_MODE=$3 TM_LIBS="$(kit_libs "$2")" TM_WRAPPER=$OUT/$RUN/wrapper_$3.v \
         TM_PORTS=$OUT/$RUN/ports_$3.tsv TM_RESULT=$4 TM_MODEL_LIB=${5:-} TM_MODEL_MIN_LIB=${6:-} \
-        TM_NETLIST=$NETLIST TM_SPEF=$SPEF TM_WRAPPER_SPEF=$OUT/$RUN/wrapper_$3.spef \
+        TM_NETLIST=$NETLIST TM_SPEF=$SPEF TM_WRAPPER_SPEF=${TM_WRAPPER_SPEF:-$OUT/$RUN/wrapper_$3.spef} TM_NETS=$OUT/$RUN/nets_$3.tsv \
         timeout "$STA_TIMEOUT" "$STA" -no_init -no_splash -threads "$THREADS" -exit \
         "$HERE/time_wrapper.tcl" > "$log" 2>&1
     local status=$?
@@ -127,7 +127,8 @@ time_wrapper() {
 # and script it came from are unchanged.
 flat_key() {
     { stat -c '%n %s %Y' "$NETLIST" "$SPEF" $(kit_libs "$1")
-      cat "$OUT/$RUN/wrapper_$2.v" "$OUT/$RUN/wrapper_$2.spef" "$OUT/$RUN/ports_$2.tsv" "$HERE/time_wrapper.tcl"; } \
+      cat "$OUT/$RUN/wrapper_$2.v" "$OUT/$RUN/wrapper_$2.spef" "$OUT/$RUN/ports_$2.tsv" "$OUT/$RUN/nets_$2.tsv" \
+          "$HERE/time_wrapper.tcl"; } \
         | sha1sum | cut -c1-16
 }
 
@@ -234,6 +235,22 @@ expect FAIL missing_file "$SELF/missing.lib" "model $corner $mode ended without 
 expect FAIL late_early "$real" "s_axis_tready hold: figure" "$SELF/late_early.lib"
 expect FAIL no_early "$real" "model $corner $mode ended without its result" "$SELF/missing_min.lib"
 expect PASS real "$real"
+
+# The flat run must refuse a wrapper SPEF that leaves out a port net (here
+# the clock port net, which the check once lumped).
+echo "--- no_clock_net (expected FAIL: clock net core_clk)"
+awk '/^\*D_NET core_clk /{skip = 1} !skip {print} skip && /^\*END/{skip = 0}' \
+    "$OUT/$RUN/wrapper_$mode.spef" > "$SELF/no_clock_net.spef"
+if cmp -s "$OUT/$RUN/wrapper_$mode.spef" "$SELF/no_clock_net.spef"; then
+    fail "selftest: could not plant no_clock_net"
+fi
+if TM_WRAPPER_SPEF=$SELF/no_clock_net.spef time_wrapper flat "$corner" "$mode" "$SELF/flat_no_clock_net.txt"; then
+    echo "timing_model selftest: no_clock_net did not fail as planted"
+    result=1
+elif ! grep -m 1 -e 'time_wrapper: clock net core_clk' "$SELF/flat_no_clock_net.log"; then
+    echo "timing_model selftest: no_clock_net failed for another reason"
+    result=1
+fi
 
 echo "timing_model: $(( $(date +%s) - start )) s"
 if [ $result -ne 0 ]; then

@@ -60,32 +60,41 @@ foreach port [concat {core_clk cfg_clk} [lmap row $rows {lindex $row 0}]] {
   }
 }
 
-# The block's SPEF read into the instance leaves the capture pin off each
-# output port net, and the timer then uses some of these nets and drops
-# others to bare pin loads. The output port nets are therefore read again
-# as wrapper nets, with the capture pin at the port node, and each must
+# The block's SPEF read into the instance leaves the wrapper's pin off each
+# port net (the capture pin of an output, the driver of an input, the
+# clock port), and the timer then keeps the wire of some of these nets and
+# drops others to bare pin loads. Every port net is therefore read again
+# as a wrapper net, with the wrapper's pin at the port node, and each must
 # carry its whole extracted wire.
 if {$view eq "flat"} {
-  require_env {TM_WRAPPER_SPEF}
+  require_env {TM_WRAPPER_SPEF TM_NETS}
   read_spef -path u_slice [require_file $::env(TM_SPEF)]
   read_spef [require_file $::env(TM_WRAPPER_SPEF)]
   report_parasitic_annotation -report_unannotated
-  foreach row $rows {
-    lassign $row port direction clock flop driver held wire
-    if {$direction ne "output" || $wire eq "-"} continue
+  set handle [open [require_file $::env(TM_NETS)]]
+  gets $handle
+  set checked 0
+  while {[gets $handle line] >= 0} {
+    lassign [split $line "\t"] net kind wire
     sta::redirect_string_begin
-    report_net -digits 4 $port
+    report_net -digits 4 $net
     set text [sta::redirect_string_end]
     if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
-      error "time_wrapper: no wire capacitance reported on output net $port"
+      error "time_wrapper: no wire capacitance reported on $kind net $net"
     }
     if {$high eq ""} {
       set high $low
     }
     if {abs($low - $wire) > 0.001 || abs($high - $wire) > 0.001} {
-      error "time_wrapper: output net $port carries $low-$high fF of wire, its port net $wire fF"
+      error "time_wrapper: $kind net $net carries $low-$high fF of wire, its port net $wire fF"
     }
+    incr checked
   }
+  close $handle
+  if {!$checked} {
+    error "time_wrapper: no port net to check in $::env(TM_NETS)"
+  }
+  puts "time_wrapper: $checked port nets carry their extracted wire"
 }
 
 # ------------------------------------------------------------------
@@ -97,8 +106,10 @@ if {$view eq "flat"} {
 # arc values.
 set core_period [expr {$mode eq "shift" ? 10000.0 : 1142.857}]
 set cfg_period  10000.0
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name cfg_clk  -period $cfg_period  [get_ports cfg_clk]
+# The wrapper flops hang on clock ports of their own, so that the slice's
+# clock port net is the extracted net alone; each clock enters on both.
+create_clock -name core_clk -period $core_period [get_ports {core_clk core_clk_regs}]
+create_clock -name cfg_clk  -period $cfg_period  [get_ports {cfg_clk cfg_clk_regs}]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------
@@ -131,18 +142,6 @@ if {$view eq "flat"} {
     error "time_wrapper: no $unselected leg found at the test clock mux"
   }
   set_disable_timing $legs
-}
-
-# The block's SPEF leaves the wrapper driver out of each input port net,
-# so the timer takes that net as bare pin loads. Its extracted capacitance
-# is put back as a wire load, so that the driver sees the block's pin.
-if {$view eq "flat"} {
-  foreach row $rows {
-    lassign $row port direction clock flop driver held wire
-    if {$direction eq "input" && $wire ne "-"} {
-      set_load $wire [get_nets $port]
-    }
-  }
 }
 
 # Raw resets have no hold relation to their clock, as in the block's constraints
