@@ -263,8 +263,9 @@ takes each SRAM at 3 mW. Both figures are given in section 6.
 The figures below describe the layout in this repository, run full-5
 (views committed at a262c1a), which was signed off and from which the
 hand-off views are written. They are renewed with each signed-off run.
-Releases 1.0 (run rel-3) and 1.1 (run full-4) have the same outline, pins
-and constraints, and the RTL before the register-port mend.
+Run full-5 is release 1.2. Releases 1.0 (run rel-3) and 1.1 (run full-4)
+have the same outline, pins and constraints, and the RTL before the
+register-port mend.
 
 ===================================  ==========================================  ======
 Figure                               Value                                       Run
@@ -432,14 +433,12 @@ Hold at the outputs     Each model holds a single clock-to-output table, the lat
 Setup and hold checks   The models' setup and hold constraints are scalars taken at one
                         input slew, so a slower driver at a pin is not seen.
 Scan capture            Not a signed-off mode (section 2.1).
-Timing model check      On the views of run full-5 the check fails on the core_clk ports at
-                        SS and FF (12 to 40 ps): its flat reference drops the wire of the
-                        net from the ``core_clk`` pin to the root buffer, which the models
-                        hold. Every cfg_clk port agrees. On full-4's views every port
-                        passed (worst 0.43 of the tolerance of 3 ps + 2% of the path delay).
-                        The tolerance admits optimistic errors of up to 2.7 ps of hold
-                        (``scan_in[7]``, func, SS) and 2.2 ps of setup (``s_axis_tdata[0]``,
-                        func, SS) (run rel-1).
+Timing model check      On the views of run full-5 every port of both modes agrees with the
+                        flat netlist and its SPEF at SS, TT and FF (worst 0.75 of the
+                        tolerance of 3 ps + 2% of the path delay, at SS; check of commit
+                        8904c41). The tolerance admits optimistic errors of up to 3.5 ps
+                        of hold (``s_axis_tdata[54]``, SS) and 1.7 ps of setup
+                        (``s_axis_tdata[5]``, SS).
 Register port at a      An access whose ``cfg_ack`` falls due within two ``cfg_clk``
 core reset              cycles and one ``core_clk`` cycle after a core reset takes effect
                         can complete while the reset holds, and a read can then return

@@ -282,10 +282,23 @@ be wrong, but that is not yet shown by a passing check: the check needs
 the input port nets carried into the wrapper as the output nets are, and a
 run of it on full-5's views.
 
+After the record, commit 8904c41 writes every port net of the slice, the
+clock port nets included, into the wrapper's SPEF with the wrapper's pin at
+the port node, hangs the wrapper flops on clock ports of their own, and
+checks that each port net carries its whole extracted wire in the flat run.
+On full-5's views the check then passes at SS and FF in both modes (worst
+0.75 of the tolerance at SS, 0.26 at FF; 0.34 at TT, which is not judged),
+and its self-test catches a wrapper SPEF without the core_clk net ("clock
+net core_clk carries 0.0000-0.0000 fF of wire, its port net 15.8214 fF"):
+the flat reference had timed the root buffer with no wire before it. The
+own checks of the release run of release 1.2, on this build at 8904c41,
+passed 6 of 6 (the record of release 1.2).
+
 7 What Failed or Went Unchecked
 ===============================
 
-- The timing model check failed (section 6).
+- The timing model check failed in the record run; its flat reference was
+  wrong, and after its fix (8904c41) it passes on the same views (section 6).
 - The window of the register port against a core reset (section 1) is
   stated, not closed.
 - Electrical: the ECO func pass repaired four nets (section 5).

@@ -28,13 +28,19 @@ in
     signoff: own checks 5 passed, 1 failed; SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with the pending list empty and the `die_area` goal passing at
-69,718.3 um2. The own check that failed is the timing model check (open
-items below). Full-5 is not released: release 1.1 (tag `v1.1`, the record
-of release 1.1) is run full-4's layout of the RTL before the mend, and
-release 1.0 (tag `v1.0`) is run rel-3's. The mend went through a new run,
-not an ECO, so no ECO patch or script was added.
+69,718.3 um2. The own check that failed was the timing model check, whose
+flat reference had lost the wire of the core_clk port net; after its fix
+(8904c41) it passes on full-5's views. Full-5 is release 1.2 (tag `v1.2`,
+the record of release 1.2): on the same build at 8904c41, the own checks
+and `signoff run --release` ended in
 
-| Figure | full-4 (release 1.1) | full-5 |
+    signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Releases 1.1 (tag `v1.1`, run full-4) and 1.0 (tag `v1.0`, run rel-3) are
+layouts of the RTL before the mend. The mend went through a new run, not an
+ECO, so no ECO patch or script was added.
+
+| Figure | full-4 (release 1.1) | full-5 (release 1.2) |
 |---|---|---|
 | Setup, func at SS (sign-off / flow) | +19.9 / +17.9 ps | +23.4 / +16.9 ps |
 | Hold at SS / TT / FF | +34.1 / +20.2 / +11.2 ps | +31.7 / +18.8 / +12.2 ps |
@@ -49,8 +55,8 @@ not an ECO, so no ECO patch or script was added.
 
 The table gives each target of the specification against the measured
 figure, with the run and commit that made it. Full-5's figures are of the
-layout in this repository; release 1.1 is run full-4 and release 1.0 run
-rel-3.
+layout in this repository, release 1.2; release 1.1 is run full-4 and
+release 1.0 run rel-3.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -75,8 +81,8 @@ rel-3.
 | Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 5 of 42,249 points by random simulation); `gatesim` 24 of 24 passed | full-5, a262c1a |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 308.5 ps (limit 320), worst load 21.15 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-5, a262c1a |
-| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check fails on the core_clk ports at SS and FF (12 to 40 ps, open items) | full-5, a262c1a |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, pending list empty, own checks 5 of 6 passed (timing model check failed) | full-5, a262c1a |
+| Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes at SS and FF in both modes (worst 0.75 of its tolerance) | full-5, 8904c41 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed in the record run and 30 with `--release`, pending list empty, own checks 6 of 6 passed in the release run | full-5, 8904c41 |
 
 ## Hand-off views
 
@@ -98,11 +104,13 @@ section 7, say how each view is read.
 | Scan chain order with `scan_in` and `scan_out` of each chain | `mvbf_slice_scan.txt` | built only |
 
 The Liberty models are checked against the flat netlist and its SPEF by
-`make timing-model` (an own check of `make signoff`). On full-4's views
-every port of both modes passed at SS and FF; on full-5's the core_clk ports
-fail (open items). `make timing-model-selftest` plants
-seven faults (a removed arc, a moved delay, a removed port and broken or
-missing files) and must catch each for its reason.
+`make timing-model` (an own check of `make signoff`). On full-5's views
+every port of both modes passes at SS and FF (worst 0.75 of the tolerance
+of 3 ps + 2% of the path delay, at SS; commit 8904c41). `make
+timing-model-selftest` plants seven faults in the models (a removed arc, a
+moved delay, a removed port and broken or missing files) and one in the
+flat reference (the core_clk port net left out of its SPEF), and must
+catch each for its reason.
 
 ## Build and test
 
@@ -164,19 +172,13 @@ the Python packages.
   reset holds, and a read can return the value from before the reset. The
   requirement that no port accepts a transfer while the logic behind it is
   in reset is therefore not met by the register port in that window.
-  Closing it would need an unsynchronized path from the core reset to
-  `cfg_ack` or `cfg_rdata`. The bench run `reset_sweep` judges every step
+  Closing it would need either an unsynchronized path from the core reset
+  to `cfg_ack` or `cfg_rdata`, outside the crossings of the MVBF Slice
+  Specification, section 7 (two-flop synchronizers only), or a core reset
+  that waits for the register port, which would then not take effect
+  without `cfg_clk`. Neither is made; it needs a decision on the
+  specification. The bench run `reset_sweep` judges every step
   of its sweep against this window (71 of its 140 steps fall in it).
-- Timing model check: on full-5's views the core_clk ports differ between
-  the check's flat reference and the models by 12 to 40 ps at SS and FF in
-  both modes (`m_axis_tlast` clock-to-output at SS 510.9 ps flat against
-  550.7 ps model); every cfg_clk port agrees. The difference is the delay of
-  the root buffer `clkbuf_0_core_clk` (22.2 ps in the flat wrapper against
-  61.2 ps in the models' session): the net from the `core_clk` pin to it
-  carries 15.8 fF of wire, which the check's wrapper drops for input port
-  nets while it carries it for output port nets. The models are taken to
-  be right, but no passing check shows it yet (the record of run full-5,
-  section 6).
 - Electrical: the ECO func pass of full-5 still repaired slew, four buffers
   in four nets (`u_engine/_00383_`, `u_engine/g_slot[0].u_slot/_04573_`,
   `u_delay/net17180` and one more). The same nets read 255.8 to 274.5 ps on
@@ -197,9 +199,9 @@ the Python packages.
   the flow's extraction) against the +15.1 ps kept from eco-2, hold
   +12.2 ps at FF against +8.0 ps. The flow's setup rests on the
   threshold-swap stage (+11.7 to +16.9 ps with nine swaps).
-- Releases: release 1.0 (tag `v1.0`) is rel-3's layout and release 1.1
+- Releases: release 1.2 (tag `v1.2`) is full-5, the layout in this
+  repository. Release 1.0 (tag `v1.0`) is rel-3's layout and release 1.1
   (tag `v1.1`) full-4's, both of the RTL before the register-port mend.
-  Full-5, the layout in this repository, has not been released.
 - Cell count: 107,602 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
