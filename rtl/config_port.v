@@ -28,7 +28,11 @@ module config_port (
     wire acknowledge;
     wire retry;
 
-    sync_2ff u_ack_sync (
+    // Resets high, so after a port reset a new access waits until the
+    // core's acknowledge is seen low.
+    sync_2ff #(
+        .RESET_VALUE (1'b1)
+    ) u_ack_sync (
         .clk (clk),
         .rst (rst),
         .d   (xack_level),
@@ -42,10 +46,6 @@ module config_port (
         .q   (retry)
     );
 
-    // A new access waits for the previous acknowledge to fall. After a port
-    // reset this relies on the core dropping xack_level within one cfg_clk
-    // cycle, which holds because core_clk is 8.75 times faster.
-    //
     // A core reset that hit an acknowledged access withdraws the request
     // without cfg_ack, and the held cfg_req starts it again.
     wire start  = cfg_req & ~xreq_level & ~acknowledge;
@@ -63,11 +63,24 @@ module config_port (
     end
 
     // Held request fields, qualified by xreq_level
+    //
+    // The core applies an acknowledged write again after a core reset while
+    // xreq_we holds it. A port reset clears xreq_we, from one cycle after
+    // xreq_level has fallen, so that no write is applied from power-up
+    // values and the core has finished any access it was taking.
+    reg rst_delayed;
+
+    always @(posedge clk) begin
+        rst_delayed <= rst;
+    end
+
     always @(posedge clk) begin
         if (start) begin
             xreq_we    <= cfg_we;
             xreq_addr  <= cfg_addr;
             xreq_wdata <= cfg_wdata;
+        end else if ((rst || rst_delayed) && !xreq_level) begin
+            xreq_we    <= 1'b0;
         end
     end
 

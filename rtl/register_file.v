@@ -59,12 +59,15 @@ module register_file (
     // ------------------------------------------------------------------
     // The request synchronizer and xack_level keep running through a core
     // reset, so an acknowledge the port has seen is never withdrawn. When a
-    // reset hits an access that is already acknowledged, xretry_level asks
-    // the port to withdraw the request and start the access again after the
-    // reset. A write still requested in the last cycle of the reset is also
-    // applied again in the first cycle after it, for a port that completes
-    // before it sees xretry_level. The read data stay as they are, because
-    // the port may be taking them.
+    // reset hits an access that is still requested, xretry_level asks the
+    // port to withdraw it and start it again after the reset. A read keeps
+    // its data, because the port may be taking them.
+    //
+    // The port can complete a write on its acknowledge before it sees
+    // xretry_level, and then holds its fields until xack_level falls. So
+    // xack_level stays high through the reset while xreq_we is set, and the
+    // write is applied again in the first cycle after the reset. The port
+    // clears xreq_we in its own reset, which keeps power-up values out.
     wire request;
 
     sync_2ff u_req_sync (
@@ -76,6 +79,7 @@ module register_file (
 
     reg redo;
 
+    wire hold   = xreq_we & (rst | redo);
     wire fresh  = ~rst & request & ~xack_level;
     wire access = fresh | (~rst & redo);
     wire write  = access & xreq_we;
@@ -83,13 +87,13 @@ module register_file (
     always @(posedge clk) begin
         if (fresh) begin
             xack_level <= 1'b1;
-        end else if (!request) begin
+        end else if (!request && !hold) begin
             xack_level <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        redo <= rst & xack_level & request;
+        redo <= rst & xack_level & xreq_we;
     end
 
     always @(posedge clk) begin

@@ -2,7 +2,9 @@
 // sync_2ff.v  Two-flop level synchronizer
 // ------------------------------------------------------------------
 
-module sync_2ff (
+module sync_2ff #(
+    parameter [0:0] RESET_VALUE = 1'b0
+) (
     input  wire clk,
     input  wire rst,
     input  wire d,
@@ -14,8 +16,8 @@ module sync_2ff (
 
     always @(posedge clk) begin
         if (rst) begin
-            stage1_q <= 1'b0;
-            stage2_q <= 1'b0;
+            stage1_q <= RESET_VALUE;
+            stage2_q <= RESET_VALUE;
         end else begin
             stage1_q <= d;
             stage2_q <= stage1_q;

@@ -86,7 +86,7 @@ reason = "retry level, raised when a core reset hits an acknowledged access and 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.xreq_we", "u_cfg.xreq_addr", "u_cfg.xreq_wdata"]
-reason = "request fields load with the rise of xreq_level and hold until the acknowledge has fallen, and the core reads them only after the synchronized request"
+reason = "request fields load with the rise of xreq_level and hold until the acknowledge has fallen, and the core reads them only after the synchronized request or, for xreq_we, while it holds xack_level through a core reset; a port reset clears xreq_we one cfg_clk cycle after xreq_level falls"
 
 [[crossing]]
 scheme = "qualified"

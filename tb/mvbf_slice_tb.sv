@@ -31,6 +31,8 @@ localparam real    SWEEP_PAST    = 5.0;
 localparam real    LONG_STEP     = 2.0;
 localparam real    SHORT_RESET   = 2.6;
 localparam real    LONG_RESET    = 120.0;
+localparam real    ACK_STEP      = 0.25;
+localparam integer ACK_STEPS     = 8;
 localparam integer SWEEP_GAP     = 2;
 localparam integer TIMING_RUNS   = 4;
 
@@ -1071,15 +1073,14 @@ function automatic string side_name(input int side);
 endfunction
 
 task automatic sweep_step(input bit write, input real offset, input real width, input real period,
-                          output int side, output real effect, output bit after_end);
+                          output int side, output real fall, output real effect, output real ack,
+                          output bit after_end);
   logic [7:0]  address = write ? ADDR_SIN7 : ADDR_SIN9;
   logic [31:0] held    = write ? OLD_VALUE : HELD_VALUE;
   logic [31:0] cleared = reset_value(address);
   logic [31:0] rdata;
   logic [31:0] readback;
-  real         fall;
   real         finish;
-  real         ack;
   real         window_open;
   real         window_close;
   int          acks;
@@ -1155,6 +1156,10 @@ task automatic sweep_step(input bit write, input real offset, input real width, 
       problem = "read in the window returned neither the old nor the reset value";
   end
 
+  // writes acknowledged after the fall, on any side
+  if (problem == "" && write && ack > fall && readback !== NEW_VALUE)
+    problem = "write acknowledged after core_rst_n fell was lost";
+
   if (!write && readback !== cleared)
     problem = "register kept its value through the core reset";
   if (acks != 1)
@@ -1165,40 +1170,56 @@ task automatic sweep_step(input bit write, input real offset, input real width, 
     sweep_failures++;
   end
   sweep_steps++;
-  $display("reset sweep: %s %5.1f ns reset at %6.2f ns, effect %6.2f, end %6.2f, window to %6.2f, cfg_ack %6.2f, %s, cfg_rdata %08h, read back %08h%s",
-           kind, width, fall, effect, finish, window_close, ack, side_name(side), rdata, readback, problem);
+  $display("reset sweep: %s %5.1f ns reset at %6.2f ns, effect %6.2f, end %6.2f, window to %6.2f, cfg_ack %6.2f, fall to cfg_ack %6.2f, %s, cfg_rdata %08h, read back %08h%s",
+           kind, width, fall, effect, finish, window_close, ack, ack - fall, side_name(side), rdata, readback, problem);
 endtask
 
 // Equal steps from the request to the end of the span, none longer than
-// the limit
+// the limit, then fine steps over the 2 ns before the undisturbed cfg_ack.
+// The reset takes effect one to two core_clk cycles after the fall, and a
+// coarse step can miss a fall that has cfg_ack rise inside that gap.
 task automatic sweep_offsets(input bit write, input real width, input real limit,
                              input real span, input real period, input real undisturbed);
-  int    tally[3] = '{0, 0, 0};
-  int    failed   = sweep_failures;
-  int    steps    = $rtoi(span / limit) + 1;
-  int    early    = 0;
-  int    late     = 0;
+  int    tally[3]      = '{0, 0, 0};
+  int    failed        = sweep_failures;
+  int    steps         = $rtoi(span / limit) + 1;
+  int    early         = 0;
+  int    late          = 0;
+  int    after_fall    = 0;
+  int    before_effect = 0;
   int    side;
+  real   offset;
+  real   fall;
   real   effect;
+  real   ack;
   real   step;
   bit    after_end;
-  string kind     = write ? "write" : "read";
+  string kind          = write ? "write" : "read";
 
   if (limit * (steps - 1) < span)
     steps++;
   step = span / (steps - 1);
-  for (int index = 0; index < steps; index++) begin
-    sweep_step(write, step * index, width, period, side, effect, after_end);
+  for (int index = 0; index < steps + ACK_STEPS; index++) begin
+    if (index < steps)
+      offset = step * index;
+    else
+      offset = undisturbed - ACK_STEP * (steps + ACK_STEPS - index);
+    sweep_step(write, offset, width, period, side, fall, effect, ack, after_end);
     tally[side]++;
     if (side == SIDE_WINDOW && after_end)
       late++;
     if (effect < undisturbed - 3.0 * CFG_PERIOD)
       early++;
+    if (ack > fall && !after_end) begin
+      after_fall++;
+      if (ack <= effect)
+        before_effect++;
+    end
   end
 
-  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns: %0d before, %0d window (%0d after the reset ended), %0d after, %0d early, %0d failed",
-           kind, width, steps, step, tally[SIDE_BEFORE], tally[SIDE_WINDOW], late, tally[SIDE_AFTER], early,
-           sweep_failures - failed);
+  $display("reset sweep: %s, %0.1f ns reset, %0d steps of %0.3f ns and %0d of %0.3f ns: %0d before, %0d window (%0d after the reset ended), %0d after, %0d early, %0d with cfg_ack after the fall in the reset (%0d before it took effect), %0d failed",
+           kind, width, steps, step, ACK_STEPS, ACK_STEP, tally[SIDE_BEFORE], tally[SIDE_WINDOW], late,
+           tally[SIDE_AFTER], early, after_fall, before_effect, sweep_failures - failed);
 
   // A sweep that misses either side of the window, or never has the reset
   // well ahead of the acknowledge, would pass a port that ignores it.
@@ -1209,6 +1230,14 @@ task automatic sweep_offsets(input bit write, input real width, input real limit
   if (early == 0) begin
     $display("reset sweep: %s, %0.1f ns reset, FAILED: no reset taking effect over three cfg_clk cycles before the undisturbed cfg_ack",
              kind, width);
+    sweep_shortfalls++;
+  end
+
+  // A write sweep with no cfg_ack between the fall and the end of the
+  // reset, or none ahead of its effect, would pass a port that loses them.
+  if (write && (after_fall == 0 || before_effect == 0)) begin
+    $display("reset sweep: %s, %0.1f ns reset, FAILED: no cfg_ack after core_rst_n fell and before the reset %s",
+             kind, width, after_fall == 0 ? "ended" : "took effect");
     sweep_shortfalls++;
   end
 endtask
