@@ -174,7 +174,10 @@ pixels in flight and returns every register to its reset value. A register
 access that the core has already acknowledged when the reset hits it is
 withdrawn and started again, so its ``cfg_ack`` comes about nine
 ``cfg_clk`` cycles after the reset takes effect, or three after it ends if
-the reset is longer (MVBF Slice Interface Specification, section 5). The upstream
+the reset is longer. In a short window after the reset takes effect the
+access can instead complete on its first ``cfg_ack``, and a write that
+completes so is applied again after the reset (MVBF Slice Interface
+Specification, section 5). The upstream
 must then resend from a tile start (an angle 0 header), since the slice
 discards everything before one. A register-port reset leaves the core and
 its traffic untouched.
@@ -442,7 +445,9 @@ Timing model check      On the views of run full-5 every port of both modes agre
 Register port at a      An access whose ``cfg_ack`` falls due within two ``cfg_clk``
 core reset              cycles and one ``core_clk`` cycle after a core reset takes effect
                         can complete while the reset holds, and a read can then return
-                        the value from before the reset (MVBF Slice Interface
+                        the value from before the reset. A write that completes so is
+                        applied after the reset, unless a register-port reset takes
+                        effect while the core reset holds (MVBF Slice Interface
                         Specification, section 5).
 Margins                 Setup, hold and slew margins are thin (section 6).
 ======================  ===================================================================

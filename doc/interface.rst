@@ -248,9 +248,9 @@ core reset alone      Every core register returns to its reset value, the
                       staged and active configuration too. Tiles and pixels in
                       flight are lost. ``s_axis_tready`` and
                       ``m_axis_tvalid`` are low while it lasts. The packer
-                      then waits for an angle 0 header. A register access in
-                      flight waits and completes after the reset ends, on the
-                      reset values.
+                      then waits for an angle 0 header. Except in the window
+                      below, a register access in flight waits and completes
+                      after the reset ends, on the reset values.
 register-port reset   The register-port logic returns to idle, and
 alone                 ``cfg_ack`` is low while it lasts. The core keeps its
                       registers and traffic. An access in flight is either
@@ -268,11 +268,13 @@ two-flop synchronizer, so an access whose ``cfg_ack`` rises from two
 cycles and one ``core_clk`` cycle after it can still complete on the first
 acknowledge. Its ``cfg_ack`` can then rise while the reset holds, and a read
 can return the value from before the reset. A write of such an access is
-applied after the reset if its ``cfg_ack`` rises after the reset ends, and
-otherwise it can be undone by the reset or applied again after it. A write
-that a core reset hits can be applied more than once after the reset, which
-matters only for the counters it clears. Every access still gets exactly one
-``cfg_ack``.
+applied after the reset. A write that a core reset hits can be applied more
+than once after the reset, which matters only for the counters it clears.
+Every access still gets exactly one ``cfg_ack``. A register-port reset that
+takes effect two ``cfg_clk`` cycles or more before a core reset ends cancels
+the repeat of a write that the core reset holds, because the register port
+clears its held write in its reset. The same clear keeps a write from being
+made out of the values that flops hold at power-up.
 
 6 Collisions
 ============

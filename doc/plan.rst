@@ -363,8 +363,9 @@ domain. Flops use synchronous reset, because the kit has no scan flop with an
 asynchronous reset. The clock gate wrapper opens its gate while the domain's
 synchronized reset is asserted, so a synchronous reset reaches every gated
 flop. While a domain is in reset its ports accept nothing. The register port
-is the one exception, because it sees a core reset only through a
-synchronizer (interface specification, section 5).
+learns of a core reset only through a synchronizer, so in the window of the
+interface specification, section 5, ``cfg_ack`` can still report an access
+that the core performed before the reset took effect.
 
 The only crossings are the register-port handshake (request, acknowledge and
 retry levels through two-flop synchronizers, with the held request and the
@@ -596,7 +597,8 @@ delay_range       pixels outside the window at both ends, steepest angle
 drain             last frame with no further input
 bound             P = 53, at the stream bound
 reset_sweep       core reset of 2.6 ns and of 120 ns swept across a register
-                  write and a read, in steps of up to 1 ns and 2 ns
+                  write and a read, in steps of up to 1 ns and 2 ns and of
+                  0.25 ns over the 2 ns before the undisturbed ``cfg_ack``
 ================  =============================================================
 
 13.2 Results

@@ -42,12 +42,19 @@ localparam real    CLEAR_FIRST   = -13.0;
 localparam real    CLEAR_STEP    = 5.0;
 localparam real    FOUND_MARGIN  = 5.0;
 
+localparam real    CANCEL_FIRST  = -21.0;
+localparam real    CANCEL_STEP   = 5.0;
+localparam integer CANCEL_FALLS  = 5;
+localparam integer CANCEL_EARLY  = 1;
+localparam integer CANCEL_LATE   = 4;
+
 localparam logic [7:0]  ADDR_CONTROL     = 8'h01;
 localparam logic [7:0]  ADDR_STATUS      = 8'h02;
 localparam logic [7:0]  ADDR_TILE_PIXELS = 8'h03;
 localparam logic [7:0]  ADDR_Z0          = 8'h05;
 localparam logic [7:0]  ADDR_X0          = 8'h07;
 localparam logic [7:0]  ADDR_BAD_TILES   = 8'h0A;
+localparam logic [7:0]  ADDR_COS7        = 8'h17;
 localparam logic [7:0]  ADDR_SIN7        = 8'h27;
 localparam logic [7:0]  ADDR_SIN9        = 8'h29;
 
@@ -1268,6 +1275,153 @@ task automatic reset_sweep();
   if (sweep_failures > 0 || sweep_shortfalls > 0)
     fail($sformatf("reset sweep: %0d of %0d steps failed, %0d sweeps short of coverage",
                    sweep_failures, sweep_steps, sweep_shortfalls));
+
+  port_reset_sweep(undisturbed);
+endtask
+
+// ==================================================================
+// Register-port reset inside a core reset
+// ==================================================================
+
+real port_ack_times[$];
+bit  port_active   = 1'b0;
+int  port_steps    = 0;
+int  port_failures = 0;
+int  port_outside  = 0;
+int  port_held     = 0;
+int  port_early    = 0;
+
+always @(posedge cfg_ack) begin
+  if (port_active)
+    port_ack_times.push_back($realtime);
+end
+
+// The write is acknowledged while the long core reset holds it, and the
+// port reset then clears the held write, so the register must keep its
+// reset value. COS7 is used because it resets to a nonzero value, so a
+// write of zero cannot pass for the reset.
+task automatic port_reset_step(input real offset, input int delay, input int width);
+  logic [31:0] cleared   = reset_value(ADDR_COS7);
+  logic [31:0] rdata;
+  logic [31:0] readback;
+  real         fall;
+  real         effect;
+  real         finish;
+  real         ack       = -1.0;
+  real         port_fall;
+  real         port_effect;
+  real         port_end;
+  int          acks;
+  int          port_acks = 0;
+  bit          covered;
+  string       problem   = "";
+
+  // old value, acknowledged
+  register_write(ADDR_COS7, OLD_VALUE);
+  repeat (SWEEP_GAP)
+    @(posedge cfg_clk);
+
+  // write, core reset at an offset, port reset after cfg_ack
+  sweep_effect_time = -1.0;
+  sweep_end_time    = -1.0;
+  port_ack_times.delete();
+  port_active       = 1'b1;
+  fork
+    begin
+      cfg_access(1'b1, ADDR_COS7, NEW_VALUE, rdata);
+      repeat (delay)
+        @(posedge cfg_clk);
+      #(CFG_PERIOD / 4.0);
+      cfg_rst_n = 1'b0;
+      port_fall = $realtime;
+      repeat (2)
+        @(posedge cfg_clk);
+      port_effect = $realtime;
+      repeat (width - 2)
+        @(posedge cfg_clk);
+      #(CFG_PERIOD / 4.0);
+      cfg_rst_n = 1'b1;
+      repeat (2)
+        @(posedge cfg_clk);
+      port_end = $realtime;
+    end
+    begin
+      @(posedge cfg_req);
+      #(offset);
+      clear_core_edge();
+      core_rst_n = 1'b0;
+      #(LONG_RESET);
+      clear_core_edge();
+      core_rst_n = 1'b1;
+    end
+  join
+  while (sweep_end_time < 0.0)
+    @(posedge core_clk);
+  repeat (SWEEP_GAP)
+    @(posedge cfg_clk);
+  port_active = 1'b0;
+
+  // times from the request
+  acks = port_ack_times.size();
+  foreach (port_ack_times[index])
+    if (port_ack_times[index] >= port_fall && port_ack_times[index] <= port_end)
+      port_acks++;
+  if (acks > 0)
+    ack = port_ack_times[0] - sweep_request_time;
+  fall        = sweep_fall_time - sweep_request_time;
+  effect      = sweep_effect_time - sweep_request_time;
+  finish      = sweep_end_time - sweep_request_time;
+  port_fall   = port_fall - sweep_request_time;
+  port_effect = port_effect - sweep_request_time;
+  port_end    = port_end - sweep_request_time;
+
+  cfg_access(1'b0, ADDR_COS7, 32'd0, readback);
+
+  // The case needs cfg_ack inside the core reset and the port reset
+  // acting two cfg_clk cycles or more before the core reset ends.
+  covered = ack > fall && ack < finish && port_effect <= finish - 2.0 * CFG_PERIOD;
+  if (covered && ack >= effect)
+    port_held++;
+  else if (covered)
+    port_early++;
+
+  if (acks != 1)
+    problem = $sformatf("%0d acknowledges for one write", acks);
+  else if (port_acks > 0)
+    problem = "cfg_ack during the register-port reset";
+  else if (!covered)
+    problem = "cfg_ack or port reset outside the case";
+  else if (readback !== cleared)
+    problem = $sformatf("write applied after the port reset, expected %08h", cleared);
+
+  if (!covered)
+    port_outside++;
+  if (problem != "") begin
+    problem = {", FAILED: ", problem};
+    port_failures++;
+  end
+  port_steps++;
+  $display("port reset sweep: core reset at %6.2f ns, effect %6.2f, end %6.2f, cfg_ack %6.2f, port reset %6.2f to %6.2f, effect %6.2f (%5.2f before the end), read back %08h%s",
+           fall, effect, finish, ack, port_fall, port_end, port_effect, finish - port_effect, readback, problem);
+endtask
+
+// The core reset falls from 21 ns to 1 ns ahead of the undisturbed
+// cfg_ack. Each fall is run with the port reset one and four cycles after
+// the write returns.
+task automatic port_reset_sweep(input real undisturbed);
+  real offset;
+
+  for (int index = 0; index < 2 * CANCEL_FALLS; index++) begin
+    offset = undisturbed + CANCEL_FIRST + CANCEL_STEP * (index / 2);
+    port_reset_step(offset, index % 2 == 0 ? CANCEL_EARLY : CANCEL_LATE, 2 + (index / 2) % 2);
+  end
+
+  $display("port reset sweep: %0d steps, %0d with cfg_ack while the core reset held, %0d with cfg_ack before it took effect, %0d outside the case, %0d failed",
+           port_steps, port_held, port_early, port_outside, port_failures);
+  if (port_failures > 0)
+    fail($sformatf("port reset sweep: %0d of %0d steps failed", port_failures, port_steps));
+  if (port_held == 0)
+    fail("port reset sweep: no cfg_ack while the core reset held");
 endtask
 
 // ==================================================================
