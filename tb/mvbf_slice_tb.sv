@@ -48,6 +48,13 @@ localparam integer CANCEL_FALLS  = 5;
 localparam integer CANCEL_EARLY  = 1;
 localparam integer CANCEL_LATE   = 4;
 
+localparam real    FLIGHT_FIRST  = 8.0;
+localparam real    FLIGHT_STEP   = 1.0;
+localparam integer FLIGHT_FALLS  = 7;
+localparam integer FLIGHT_STARTS = 3;
+localparam integer FLIGHT_QUIET  = 8;
+localparam real    CORE_ACCESS   = 13.0;
+
 localparam logic [7:0]  ADDR_CONTROL     = 8'h01;
 localparam logic [7:0]  ADDR_STATUS      = 8'h02;
 localparam logic [7:0]  ADDR_TILE_PIXELS = 8'h03;
@@ -1277,6 +1284,7 @@ task automatic reset_sweep();
                    sweep_failures, sweep_steps, sweep_shortfalls));
 
   port_reset_sweep(undisturbed);
+  flight_reset_sweep(period, undisturbed);
 endtask
 
 // ==================================================================
@@ -1422,6 +1430,205 @@ task automatic port_reset_sweep(input real undisturbed);
     fail($sformatf("port reset sweep: %0d of %0d steps failed", port_failures, port_steps));
   if (port_held == 0)
     fail("port reset sweep: no cfg_ack while the core reset held");
+endtask
+
+// ==================================================================
+// Register-port reset on a write in flight
+// ==================================================================
+
+real flight_ack_times[$];
+bit  flight_active    = 1'b0;
+int  flight_steps     = 0;
+int  flight_failures  = 0;
+int  flight_performed = 0;
+int  flight_hit       = 0;
+int  flight_acked     = 0;
+
+always @(posedge cfg_ack) begin
+  if (flight_active)
+    flight_ack_times.push_back($realtime);
+end
+
+// No port shows when the core performs the write, so the step compares
+// the request plus the undisturbed core access time (CORE_ACCESS) with
+// the effect of the core reset, and calls it near within one core_clk
+// period of that estimate.
+function automatic string flight_side(input real effect, input real period);
+  if (effect > CORE_ACCESS + period)
+    return "before";
+  else if (effect < CORE_ACCESS - period)
+    return "after ";
+  return "near  ";
+endfunction
+
+// A one-edge port reset hits a write of COS7 while a long core reset
+// holds, and the host drops the write with it and reads COS7 from the
+// first cycle after the port reset. The write is undone by the core
+// reset or never applied, and its repeat is cancelled, so both reads
+// must return the reset value.
+task automatic flight_reset_step(input real offset, input int start, input real period,
+                                 input real undisturbed);
+  logic [31:0] cleared    = reset_value(ADDR_COS7);
+  logic [31:0] rdata;
+  logic [31:0] readback;
+  real         request;
+  real         fall;
+  real         effect;
+  real         finish;
+  real         port_fall;
+  real         port_effect;
+  real         port_end;
+  real         read_ack;
+  real         write_ack;
+  int          write_acks = 0;
+  int          port_acks  = 0;
+  int          read_acks  = 0;
+  bit          low_in_reset;
+  string       side;
+  string       note       = "";
+  string       problem    = "";
+
+  // old value, acknowledged
+  register_write(ADDR_COS7, OLD_VALUE);
+  repeat (SWEEP_GAP)
+    @(posedge cfg_clk);
+
+  // write, then the core reset and the port reset
+  sweep_effect_time = -1.0;
+  sweep_end_time    = -1.0;
+  flight_ack_times.delete();
+  flight_active     = 1'b1;
+  @(posedge cfg_clk);
+  #(CFG_SKEW);
+  cfg_req   = 1'b1;
+  cfg_we    = 1'b1;
+  cfg_addr  = ADDR_COS7;
+  cfg_wdata = NEW_VALUE;
+  request   = $realtime;
+  fork
+    begin
+      #(offset);
+      clear_core_edge();
+      core_rst_n = 1'b0;
+      #(LONG_RESET);
+      clear_core_edge();
+      core_rst_n = 1'b1;
+    end
+    begin
+      repeat (start)
+        @(posedge cfg_clk);
+      #(CFG_PERIOD / 4.0);
+      cfg_rst_n = 1'b0;
+      cfg_req   = 1'b0;
+      port_fall = $realtime;
+      @(posedge cfg_clk);
+      #(CFG_PERIOD / 4.0);
+      cfg_rst_n = 1'b1;
+      @(posedge cfg_clk);
+      port_effect = $realtime;
+      #(CFG_SKEW);
+      low_in_reset = cfg_ack === 1'b0;
+      @(posedge cfg_clk);
+      port_end = $realtime;
+
+      // read held from the first cycle after the port reset
+      #(CFG_SKEW);
+      cfg_req  = 1'b1;
+      cfg_we   = 1'b0;
+      cfg_addr = ADDR_COS7;
+      wait_ack("read of COS7 after a port reset in flight");
+      read_ack = $realtime;
+      rdata    = cfg_rdata;
+
+      // An acknowledge inside the core reset stops the run here, ahead of
+      // the second access that the held request can then start.
+      if (sweep_end_time < 0.0)
+        fail($sformatf("port reset in flight: read of COS7 acknowledged %0.2f ns after the write's cfg_req, before the core reset ended (core reset at %0.2f ns, port reset at %0.2f ns), cfg_rdata %08h",
+                       read_ack - request, sweep_fall_time - request, port_fall - request, rdata));
+      #(CFG_SKEW);
+      cfg_req  = 1'b0;
+    end
+  join
+  while (sweep_end_time < 0.0)
+    @(posedge core_clk);
+  repeat (FLIGHT_QUIET)
+    @(posedge cfg_clk);
+  flight_active = 1'b0;
+
+  // acknowledges by phase
+  foreach (flight_ack_times[index]) begin
+    if (flight_ack_times[index] < port_effect) begin
+      write_acks++;
+      write_ack = flight_ack_times[index] - request;
+    end else if (flight_ack_times[index] <= port_end) begin
+      port_acks++;
+    end else begin
+      read_acks++;
+    end
+  end
+
+  // times from the request
+  fall        = sweep_fall_time - request;
+  effect      = sweep_effect_time - request;
+  finish      = sweep_end_time - request;
+  port_fall   = port_fall - request;
+  port_effect = port_effect - request;
+  port_end    = port_end - request;
+  read_ack    = read_ack - request;
+  side        = flight_side(effect, period);
+
+  cfg_access(1'b0, ADDR_COS7, 32'd0, readback);
+
+  // checks
+  if (write_acks > 1)
+    problem = $sformatf("%0d acknowledges for the write", write_acks);
+  else if (port_acks > 0 || !low_in_reset)
+    problem = "cfg_ack during the register-port reset";
+  else if (read_acks != 1)
+    problem = $sformatf("%0d acknowledges for the read", read_acks);
+  else if (rdata !== cleared)
+    problem = $sformatf("read returned %08h, expected %08h", rdata, cleared);
+  else if (readback !== cleared)
+    problem = $sformatf("second read returned %08h, expected %08h", readback, cleared);
+  else if (port_effect > finish - 2.0 * CFG_PERIOD)
+    problem = "port reset took effect too late to cancel a repeat";
+
+  // coverage
+  if (side == "before") begin
+    flight_performed++;
+    if (port_effect <= undisturbed - CFG_PERIOD)
+      flight_hit++;
+  end
+  if (write_acks > 0) begin
+    flight_acked++;
+    note = $sformatf(", write cfg_ack %6.2f before the port reset took effect", write_ack);
+  end
+
+  if (problem != "") begin
+    problem = {", FAILED: ", problem};
+    flight_failures++;
+  end
+  flight_steps++;
+  $display("port reset in flight: core reset at %6.2f ns, effect %6.2f, end %6.2f, core write %s it, port reset %6.2f, effect %6.2f, end %6.2f, read cfg_ack %6.2f, cfg_rdata %08h, read back %08h%s%s",
+           fall, effect, finish, side, port_fall, port_effect, port_end, read_ack, rdata, readback, note,
+           problem);
+endtask
+
+// The core reset falls 8 to 14 ns after cfg_req, around the undisturbed
+// core access, and the port reset falls a quarter period after the first,
+// second or third cfg_clk edge after cfg_req. Only the first start has the
+// port reset act a cycle ahead of the undisturbed cfg_ack.
+task automatic flight_reset_sweep(input real period, input real undisturbed);
+  for (int index = 0; index < FLIGHT_FALLS * FLIGHT_STARTS; index++)
+    flight_reset_step(FLIGHT_FIRST + FLIGHT_STEP * (index / FLIGHT_STARTS),
+                      1 + index % FLIGHT_STARTS, period, undisturbed);
+
+  $display("port reset in flight: %0d steps, core access estimated %0.1f ns after cfg_req, %0d with the core write before the core reset took effect, %0d of them with the port reset acting a cycle before the undisturbed cfg_ack, %0d with a write cfg_ack, %0d failed",
+           flight_steps, CORE_ACCESS, flight_performed, flight_hit, flight_acked, flight_failures);
+  if (flight_failures > 0)
+    fail($sformatf("port reset in flight: %0d of %0d steps failed", flight_failures, flight_steps));
+  if (flight_hit == 0)
+    fail("port reset in flight: no step with the core write before the core reset and the port reset a cycle before cfg_ack");
 endtask
 
 // ==================================================================
