@@ -605,11 +605,14 @@ reset_sweep       core reset of 2.6 ns and of 120 ns swept across a register
 ------------
 
 Every run passes on the committed RTL (``signoff run --only
-lock,design,bench,mutants,coverage``, run so-final2 at commit 4f4ae08). The workload measures
+lock,design,bench,mutants,coverage``, run func-6 at commit f17581d). The workload measures
 39.998 cycles a pixel at L = 4, within the goal of 10 cycles a subarray
 element, and H of section 5.4 is 6 cycles, so P = 52 meets the pixel rate at
-L = 4. Line coverage is 99.5% and branch coverage 91.4%. The mutant bars are
-met (29 of 30 over all modules, 18 of 20 in control logic). A
+L = 4. Line coverage is 99.5% and branch coverage 91.5%. The mutant bars are
+met (29 of 30 over all modules, 18 of 20 in control logic). The register
+port's clear of its held write in a port reset survived a first draw of
+this RTL, because no run reset the port while a core reset held a write.
+The ``reset_sweep`` run now does, and catches it. A
 constant of a Booth digit decode in the MAC survived a first draw, because no
 MAC operand reached that digit. The ``loading`` run now has a near-singular
 pixel that drives the forward solve's operand into that range, and the
@@ -670,5 +673,7 @@ logic cells at synthesis (run synth-6). The first full pass (run full-1) took
 this RTL from synthesis to GDS and through the whole sign-off. Neither its
 routed timing, the coverage figures nor the reviews called for a further RTL
 change. After the freeze an RTL change needs a reason from a report, a review
-or a failing test, and that reason is named in its commit.
+or a failing test, and that reason is named in its commit. The register port
+has changed twice since, for failing tests of an access against a core reset
+(commits 11f24ff and 68c2f4c), and the signed-off layout is of 68c2f4c.
 
