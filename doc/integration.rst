@@ -263,34 +263,35 @@ takes each SRAM at 3 mW. Both figures are given in section 6.
 6 Figures of the Signed-off Layout
 ==================================
 
-The figures below describe the layout in this repository, run full-5
-(views committed at a262c1a), which was signed off and from which the
+The figures below describe the layout in this repository, run full-6
+(views committed at b4acc4c), which was signed off and from which the
 hand-off views are written. They are renewed with each signed-off run.
-Run full-5 is release 1.2. Releases 1.0 (run rel-3) and 1.1 (run full-4)
-have the same outline, pins and constraints, and the RTL before the
-register-port mend.
+Releases 1.0 (run rel-3), 1.1 (run full-4) and 1.2 (run full-5) have the
+same outline, pins and constraints, and the RTL before the repeated write
+of section 3.
 
 ===================================  ==========================================  ======
 Figure                               Value                                       Run
 ===================================  ==========================================  ======
-Power on the workload run, TT        83.0 mW, of which 43.9 mW SRAM              full-5
-Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.23% (8.6 mV)     full-5
-Static drop, estimate                VDD 1.85%, VSS 1.74%                        full-5
-Strap track share M6 / M7            13.1% / 22.1% over the L                    full-5
-SLVT share                           26.8% of 120,246 logic cells                full-5
-Utilization                          53.9% over the L                            full-5
-Worst setup / hold slack             +23.4 ps (SS, func) / +12.2 ps (FF)         full-5
-Worst slew                           308.5 ps against 320 ps                     full-5
-core_clk insertion at SS / TT / FF   570.0 / 419.2 / 334.8 ps at the flop mean   full-5
-Scan chains                          8 chains of 1,708 to 1,709 flops            full-5
+Power on the workload run, TT        82.7 mW, of which 43.9 mW SRAM              full-6
+Static drop, sign-off                VDD 1.48% (10.4 mV), VSS 1.24% (8.7 mV)     full-6
+Static drop, estimate                VDD 1.93%, VSS 1.84%                        full-6
+Strap track share M6 / M7            13.1% / 22.1% over the L                    full-6
+SLVT share                           26.8% of 120,156 logic cells                full-6
+Utilization                          53.9% over the L                            full-6
+Worst setup / hold slack             +24.5 ps (SS, func) / +11.6 ps (FF)         full-6
+Worst slew                           307.3 ps against 320 ps                     full-6
+core_clk insertion at SS / TT / FF   592.7 / 436.3 / 348.8 ps at the flop mean   full-6
+Scan chains                          8 chains of 1,708 to 1,709 flops            full-6
 ===================================  ==========================================  ======
 
 The map below gives the VDD drop of the estimate over the block, from
-``make ir-final`` on the final database of run full-5. The worst point,
-12.92 mV at (233.1, 15.9) um, lies in the east half of the lower arm.
+``make ir-final`` on the final database of run full-6. The worst point,
+13.53 mV at (32.7, 80.7) um, lies at the west end of the lower arm, below
+bank 1.
 
 .. image:: ir_map_vdd.png
-   :alt: static VDD drop over the block, run full-5
+   :alt: static VDD drop over the block, run full-6
    :width: 100%
 
 7 Hand-off Views
@@ -304,8 +305,8 @@ The map below gives the VDD drop of the estimate over the block, from
 the timing models, the constraints and the bump feed points into ``views/``.
 Sign-off compares each committed view with the one just built. The
 Liberty models and the constraints in ``views/`` were written by run
-full-5; the abstract and the bump feed points are the files that runs rel-2
-and rel-3 (release 1.0) wrote, and full-5 built them unchanged.
+full-6; the abstract and the bump feed points are the files that runs rel-2
+and rel-3 (release 1.0) wrote, and full-6 built them unchanged.
 The layout, netlists, parasitics and chain list are taken from the build
 folder. The table gives each view and how it is read.
 
@@ -416,14 +417,14 @@ The table lists what integration must know of the signed-off block.
 ======================  ===================================================================
 Item                    Status
 ======================  ===================================================================
-Cell count              107,602 logic cells at synthesis (run full-5) against the
+Cell count              107,365 logic cells at synthesis (run full-6) against the
                         specification's planned size of about 52,000. The limit of 104,000
                         is met, and the outline is sized for the real count.
 DRC                     Sign-off runs the deck on a sample of 143 of the die's 714 windows
-                        (runs rel-3, full-4 and full-5). The kit has no antenna rules, so
+                        (runs rel-3 and full-4 to full-6). The kit has no antenna rules, so
                         antennas are not checked.
-RTL equivalence         5 of 42,249 compare points rest on 20,000 cycles of random
-                        simulation, not on a proof (run full-5).
+RTL equivalence         6 of 42,252 compare points rest on 20,000 cycles of random
+                        simulation, not on a proof (run full-6).
 Power                   The activity comes from a simulation without cell delays, so
                         glitch power is left out of the power and the drop.
 SRAM                    The SRAM has a typical view only. Its timing carries a 10% derate
@@ -436,12 +437,12 @@ Hold at the outputs     Each model holds a single clock-to-output table, the lat
 Setup and hold checks   The models' setup and hold constraints are scalars taken at one
                         input slew, so a slower driver at a pin is not seen.
 Scan capture            Not a signed-off mode (section 2.1).
-Timing model check      On the views of run full-5 every port of both modes agrees with the
-                        flat netlist and its SPEF at SS, TT and FF (worst 0.75 of the
-                        tolerance of 3 ps + 2% of the path delay, at SS; check of commit
-                        8904c41). The tolerance admits optimistic errors of up to 3.5 ps
-                        of hold (``s_axis_tdata[54]``, SS) and 1.7 ps of setup
-                        (``s_axis_tdata[5]``, SS).
+Timing model check      On the views of run full-6 every port of both modes agrees with the
+                        flat netlist and its SPEF at SS and FF (worst 0.48 of the
+                        tolerance of 3 ps + 2% of the path delay, at SS). The tolerance
+                        admits optimistic errors of up to 3.5 ps of hold
+                        (``cfg_addr[4]``, SS) and 2.0 ps of setup (``s_axis_tdata[2]``,
+                        SS).
 Register port at a      An access whose ``cfg_ack`` falls due within two ``cfg_clk``
 core reset              cycles and one ``core_clk`` cycle after a core reset takes effect
                         can complete while the reset holds, and a read can then return
