@@ -266,7 +266,8 @@ takes each SRAM at 3 mW. Both figures are given in section 6.
 The figures below describe the layout in this repository, run full-6
 (views committed at b4acc4c), which was signed off and from which the
 hand-off views are written. They are renewed with each signed-off run.
-Releases 1.0 (run rel-3), 1.1 (run full-4) and 1.2 (run full-5) have the
+Run full-6 is release 1.3. Releases 1.0 (run rel-3), 1.1 (run full-4) and
+1.2 (run full-5) have the
 same outline, pins and constraints, and the RTL before the repeated write
 of section 3.
 

@@ -13,7 +13,9 @@ with the flow of run full-5 unchanged. It ended in::
     signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 29
     passed; not applicable: frozen, antenna, levels, faults, record
 
-with the locked limits in place and the pending list empty.
+with the locked limits in place and the pending list empty. On the same
+build at c56fe8d the release run passed 30 checks with the own checks 6 of
+6, and full-6 is release 1.3 (the record of release 1.3).
 
 1 The Fault and the Mend
 ========================

@@ -75,3 +75,4 @@ full-5,8904c41,release,4,107602,16938,23.4,0,12.2,,0,69718,make signoff SIGNOFF_
 func-6,f17581d,function,4,,,,,,,,,signoff --only lock design bench mutants coverage on the repeated-write RTL (68c2f4c) and its bench: all passed; 29/30 and 18/20 mutants (survivors 21 99 103); lines 99.5% branches 91.5%; reset_sweep fails 30 of 172 steps on f4d6f16
 full-6,68c2f4c,eco vt,4,107365,,16.7,,11.7,,,69718,4 cells swapped on the final route; setup from +9.3 ps; 332 s
 full-6,b4acc4c,sign-off,4,107365,16943,24.5,0,11.6,,0,69718,SIGNOFF PASS (29 checks); own checks 6 of 6; 2564 hold cells; spread 48.1 ps at SS; worst slew 307.3 ps of 320; 120156 logic cells in the layout; 82.7 mW; repeated write after a core reset
+full-6,c56fe8d,release,4,107365,16943,24.5,0,11.6,,0,69718,make signoff SIGNOFF_ARGS=--release on full-6's build: own checks 6 of 6; SIGNOFF PASS (30 checks; record 22 of 22); release 1.3

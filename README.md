@@ -27,12 +27,18 @@ checks and `signoff run`. It ended in
     signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 with the pending list empty and the `die_area` goal passing at
-69,718.3 um2. The change went through a new run, not an ECO, so no ECO
-patch or script was added. Releases 1.2 (tag `v1.2`, run full-5), 1.1
-(tag `v1.1`, run full-4) and 1.0 (tag `v1.0`, run rel-3) are layouts of the
-RTL before this change.
+69,718.3 um2. Full-6 is release 1.3 (tag `v1.3`, the record of release
+1.3): on the same build at c56fe8d, the own checks and `signoff run
+--release` ended in
 
-| Figure | full-5 (release 1.2) | full-6 |
+    signoff: own checks 6 passed, 0 failed; SIGNOFF PASS mvbf_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The change went through a new run, not an ECO, so no ECO patch or script
+was added. Releases 1.2 (tag `v1.2`, run full-5), 1.1 (tag `v1.1`, run
+full-4) and 1.0 (tag `v1.0`, run rel-3) are layouts of the RTL before this
+change.
+
+| Figure | full-5 (release 1.2) | full-6 (release 1.3) |
 |---|---|---|
 | Setup, func at SS (sign-off / flow) | +23.4 / +16.9 ps | +24.5 / +16.7 ps |
 | Hold at SS / TT / FF | +31.7 / +18.8 / +12.2 ps | +27.0 / +18.3 / +11.6 ps |
@@ -74,7 +80,7 @@ full-4 and rel-3.
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 307.3 ps (limit 320), worst load 18.96 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-6, b4acc4c |
 | Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes at SS and FF in both modes (worst 0.48 of its tolerance) | full-6, b4acc4c |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed in the record run, pending list empty, own checks 6 of 6 passed | full-6, b4acc4c |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed in the record run and 30 with `--release`, pending list empty, own checks 6 of 6 passed in both | full-6, c56fe8d |
 
 ## Hand-off views
 
@@ -201,10 +207,10 @@ the Python packages.
   the flow's extraction) against the +15.1 ps kept from eco-2, hold
   +11.6 ps at FF against +8.0 ps. The flow's setup rests on the
   threshold-swap stage (+9.3 to +16.7 ps with four swaps).
-- Releases: release 1.2 (tag `v1.2`) is full-5, release 1.1 (tag `v1.1`)
+- Releases: release 1.3 (tag `v1.3`) is full-6, the layout in this
+  repository. Release 1.2 (tag `v1.2`) is full-5, release 1.1 (tag `v1.1`)
   full-4 and release 1.0 (tag `v1.0`) rel-3, all of the RTL before the
-  repeated write. The layout in this repository, full-6, has had its record
-  sign-off and no release run yet.
+  repeated write.
 - Cell count: 107,365 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
