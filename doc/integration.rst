@@ -161,7 +161,9 @@ The block is brought up in the following order:
 #. Assert ``core_rst_n`` and ``cfg_rst_n`` in either order, and hold each
    low while its clock runs for the time given in the MVBF Slice Interface
    Specification, section 5.
-#. Release the resets in either order. Each ends two cycles of its own clock
+#. Release the resets in the power-up order of the MVBF Slice Interface
+   Specification, section 5, which bounds the rise of ``core_rst_n`` from
+   the fall of ``cfg_rst_n``. Each reset ends two cycles of its own clock
    after its pin rises.
 #. Program the configuration and write ``CONTROL.COMMIT`` (section 4.1). The
    host may raise ``cfg_req`` from the first ``cfg_clk`` cycle after either
@@ -174,11 +176,11 @@ pixels in flight and returns every register to its reset value. A register
 access that the core has already acknowledged when the reset hits it is
 withdrawn and started again, so its ``cfg_ack`` comes about nine
 ``cfg_clk`` cycles after the reset takes effect, or three after it ends if
-the reset is longer. In a short window after the reset takes effect the
-access can instead complete on its first ``cfg_ack``, and a write that
-completes so is applied again after the reset (MVBF Slice Interface
-Specification, section 5). The upstream
-must then resend from a tile start (an angle 0 header), since the slice
+the reset is longer (about six for a write). In a short window after the
+reset takes effect the access can instead complete on its first
+``cfg_ack``, and a write that completes so is applied again after the reset
+(MVBF Slice Interface Specification, section 5). The upstream must then
+resend from a tile start (an angle 0 header), since the slice
 discards everything before one. A register-port reset leaves the core and
 its traffic untouched.
 

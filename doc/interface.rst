@@ -236,10 +236,13 @@ so it takes effect two cycles of that domain's clock after the port falls and
 ends two cycles after it rises. The clock must run while its reset is held,
 because every flop resets synchronously. A low pulse resets the domain when
 it spans one rising edge of the domain's clock with the synchronizer's setup
-and hold met, and a pulse of two clock periods always does. After the first
-reset of each domain, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
-``m_axis_tuser`` and ``cfg_ack`` are never unknown, and ``m_axis_tdata`` is
-known whenever ``m_axis_tvalid`` is high.
+and hold met, and a pulse of two clock periods always does. At power-up,
+``core_rst_n`` rises four ``cfg_clk`` cycles or more after ``cfg_rst_n``
+falls, so that the register port's reset has cleared its held write before
+the core reset ends. After the first reset of each domain,
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` and
+``cfg_ack`` are never unknown, and ``m_axis_tdata`` is known whenever
+``m_axis_tvalid`` is high.
 
 ====================  =========================================================
 Event                 Outcome
@@ -273,8 +276,11 @@ than once after the reset, which matters only for the counters it clears.
 Every access still gets exactly one ``cfg_ack``. A register-port reset that
 takes effect two ``cfg_clk`` cycles or more before a core reset ends cancels
 the repeat of a write that the core reset holds, because the register port
-clears its held write in its reset. The same clear keeps a write from being
-made out of the values that flops hold at power-up.
+clears its held write in its reset. With the power-up order above, the same
+clear keeps a write from being made out of the values that flops hold at
+power-up. The port clears its held write up to four ``cfg_clk`` cycles after
+``cfg_rst_n`` falls, and a core reset that ends sooner can write those
+values to a register.
 
 6 Collisions
 ============

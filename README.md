@@ -172,7 +172,8 @@ the Python packages.
   the reset (RTL 68c2f4c). A register-port reset that takes effect two
   `cfg_clk` cycles or more before the core reset ends cancels that repeat,
   because the port clears its held write in its reset, the same clear that
-  keeps power-up values from being written. The bench run `reset_sweep`
+  keeps power-up values from being written when `core_rst_n` rises in the
+  power-up order of that section. The bench run `reset_sweep`
   judges 172 sweep steps against section 5 (every write whose `cfg_ack`
   rises after `core_rst_n` falls must read back its value), 10 steps of a
   port reset after such a write and 21 steps of a one-edge port reset on a
