@@ -307,6 +307,27 @@ def run_core_reset():
     send_tiles(session, source, plans, samples)
     session.wait()
     session.read(model.REG_WINDOW_MISSES, 0)
+
+    # One-edge pulse after the pixel stream has been stalled for 600 core
+    # cycles: the output, the engine and the pixel bus are full, and the
+    # delay generator holds its next pixel's requests in the banks until the
+    # bus is free. Nothing of it may leave after the reset.
+    plans = plan_frame(DelayTrack(config), 1, 1)
+    samples = phantom_samples(scene_for(config, plans, 109), config, plans)
+    taken = session.received
+    send_tiles(session, source, plans, samples)
+    session.wait(taken + 2)
+    session.core_reset(1, stall=600)
+
+    # One fresh tile after it
+    session.read(model.REG_TILE_PIXELS, 0x40)
+    write_config(session, config)
+    session.commit()
+    plans = plan_frame(DelayTrack(config), 1, 1)
+    samples = phantom_samples(scene_for(config, plans, 110), config, plans)
+    send_tiles(session, source, plans, samples)
+    session.wait()
+    session.read(model.REG_WINDOW_MISSES, 0)
     session.note("tile_pixels", 24)
     return session
 

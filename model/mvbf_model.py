@@ -648,8 +648,13 @@ class Session:
         self.stim.append(f"S {count}")
         self.confirmed = max(self.confirmed, count if count else self.received)
 
-    def core_reset(self, cycles):
-        self.stim.append(f"X core {cycles}")
+    def core_reset(self, cycles, stall=0):
+        """A core reset of the given cycles. With stall, the bench first holds
+        m_axis_tready low for that many core cycles and keeps it low through
+        the reset; the pixels expected are the same."""
+        if stall < 0:
+            raise StimulusError(f"X core {cycles}: stall {stall} below zero")
+        self.stim.append(f"X core {cycles} {stall}" if stall else f"X core {cycles}")
         self.expect.append("X core")
         self.slice.core_reset()
         self._restart()
@@ -682,7 +687,7 @@ def run_stim(lines, length=None):
             elif kind == "S":
                 session.wait(int(fields[1]))
             elif kind == "X" and fields[1] == "core":
-                session.core_reset(int(fields[2]))
+                session.core_reset(int(fields[2]), int(fields[3]) if len(fields) > 3 else 0)
             else:
                 raise StimulusError(f"unknown item '{text}'")
         except (StimulusError, IndexError, ValueError) as error:

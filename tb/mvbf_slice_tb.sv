@@ -246,6 +246,7 @@ task automatic load_stim(input string path);
   logic [63:0] data;
   logic [31:0] address;
   int          count;
+  int          stall;
 
   file = $fopen(path, "r");
   if (file == 0)
@@ -290,11 +291,17 @@ task automatic load_stim(input string path);
         stim_value.push_back(64'd0);
       end
       "X": begin
-        if ($sscanf(line, "%s %s %d", word, domain, count) != 3 || domain != "core" || count < 1)
+        // X core CYCLES [STALL]
+        if ($sscanf(line, "%s %s %d %d", word, domain, count, stall) != 4) begin
+          stall = 0;
+          if ($sscanf(line, "%s %s %d", word, domain, count) != 3)
+            bad_line(path, number, line);
+        end
+        if (domain != "core" || count < 1 || stall < 0)
           bad_line(path, number, line);
         stim_kind.push_back("X");
         stim_arg.push_back(count);
-        stim_value.push_back(64'd0);
+        stim_value.push_back(64'(stall));
         stim_resets++;
       end
       default:
@@ -535,8 +542,14 @@ int storm_stretches = 0;
 int storm_full      = 0;
 int storm_longest   = 0;
 
+// A reset item with a stall holds the ready low from before its reset
+// until the reset pulse ends.
+bit ready_stall = 1'b0;
+
 always @(posedge core_clk) begin
-  if (storm) begin
+  if (ready_stall) begin
+    m_axis_tready <= 1'b0;
+  end else if (storm) begin
     case (storm_state)
       0: begin
         m_axis_tready <= 1'b1;
@@ -817,9 +830,18 @@ task automatic play_stim();
         wait_pixels(arg);
       "X": begin
         // Beats of the interrupted tile are dropped up to the next
-        // angle 0 header.
+        // angle 0 header. A stall holds m_axis_tready low for value core
+        // cycles before the reset and through it, so the pixel stream
+        // and the units behind it are full when the reset comes.
         cfg_lock();
+        if (value > 0) begin
+          ready_stall = 1'b1;
+          repeat (value)
+            @(posedge core_clk);
+          progress = core_cycle;
+        end
         core_reset_pulse(arg);
+        ready_stall = 1'b0;
         after_core_reset();
         cfg_unlock();
         dropping = 1'b1;

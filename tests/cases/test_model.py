@@ -284,6 +284,16 @@ def test_core_reset_restores_registers():
     assert session.expect[-1] == "X core"
 
 
+def test_core_reset_stall_item():
+    session = stream(tile_beats(gen_vectors.FRAME_FIRST), pixels=7)
+    session.core_reset(1, stall=600)
+    assert session.stim[-1] == "X core 1 600"
+    assert session.expect[-1] == "X core"
+    with pytest.raises(model.StimulusError):
+        session.core_reset(1, stall=-1)
+    assert model.run_stim(session.stim) == session.expect
+
+
 # ---- Committed vectors -------------------------------------------
 
 def test_vectors_deterministic_and_current(tmp_path):
