@@ -584,7 +584,9 @@ Run               Case
 workload          phantom, 2 frames x 2 columns x 2 tiles, P = 56, back to back
 backpressure      random gaps on both streams
 core_reset        core reset alone in mid-tile, every register read first after,
-                  then a one-edge pulse while the engine holds pixels
+                  then a one-edge pulse while the engine holds pixels, and one
+                  after 600 cycles of ``m_axis_tready`` low, which fill the
+                  pixel stream, the engine and the pixel bus
 cfg_reset         register-port reset alone at 15 phases of a handshake
 config_change     frame start in the middle of a 32-register update and commit
 malformed         each error of interface section 2.4 between good tiles, then a
@@ -605,7 +607,8 @@ reset_sweep       core reset of 2.6 ns and of 120 ns swept across a register
 ------------
 
 Every run passes on the committed RTL (``signoff run --only
-lock,design,bench,mutants,coverage``, run func-6 at commit f17581d). The workload measures
+lock,design,bench,mutants,coverage``, run func-7 on the bench and vectors
+that add the stalled reset to ``core_reset``, RTL 68c2f4c). The workload measures
 39.998 cycles a pixel at L = 4, within the goal of 10 cycles a subarray
 element, and H of section 5.4 is 6 cycles, so P = 52 meets the pixel rate at
 L = 4. Line coverage is 99.5% and branch coverage 91.5%. The mutant bars are
@@ -616,7 +619,13 @@ The ``reset_sweep`` run now does, and catches it. A
 constant of a Booth digit decode in the MAC survived a first draw, because no
 MAC operand reached that digit. The ``loading`` run now has a near-singular
 pixel that drives the forward solve's operand into that range, and the
-mutant is caught there (run mut-2). The remaining survivors are listed with the reason no
+mutant is caught there (run mut-2). A core reset while the delay generator
+holds a pixel's requests for the pixel bus (``go_wait_q``) is certain only
+when the bus is blocked, so ``core_reset`` ends with a one-edge pulse after
+600 core cycles of ``m_axis_tready`` low. If that flag kept its value
+through the reset, a pixel would leave after the reset with no tile sent,
+and the run fails on it (run func-7, on a copy of the RTL without that
+reset). The remaining survivors are listed with the reason no
 test reaches them:
 
 * Chip enable of bank 3 stuck high reads the SRAM in idle cycles, whose data

@@ -76,3 +76,4 @@ func-6,f17581d,function,4,,,,,,,,,signoff --only lock design bench mutants cover
 full-6,68c2f4c,eco vt,4,107365,,16.7,,11.7,,,69718,4 cells swapped on the final route; setup from +9.3 ps; 332 s
 full-6,b4acc4c,sign-off,4,107365,16943,24.5,0,11.6,,0,69718,SIGNOFF PASS (29 checks); own checks 6 of 6; 2564 hold cells; spread 48.1 ps at SS; worst slew 307.3 ps of 320; 120156 logic cells in the layout; 82.7 mW; repeated write after a core reset
 full-6,c56fe8d,release,4,107365,16943,24.5,0,11.6,,0,69718,make signoff SIGNOFF_ARGS=--release on full-6's build: own checks 6 of 6; SIGNOFF PASS (30 checks; record 22 of 22); release 1.3
+func-7,624ea91,function,4,,,,,,,,,signoff --only lock design bench mutants coverage with the stalled one-edge reset at the end of core_reset (RTL 68c2f4c): all passed; 29/30 and 18/20 mutants (survivors 21 99 103); lines 99.5% branches 91.5%; bench runs 5.1 s together; on a copy of the RTL without the reset of go_wait_q core_reset fails on pixel 184 after the stalled reset

@@ -38,6 +38,15 @@ was added. Releases 1.2 (tag `v1.2`, run full-5), 1.1 (tag `v1.1`, run
 full-4) and 1.0 (tag `v1.0`, run rel-3) are layouts of the RTL before this
 change.
 
+Since full-6 the bench has changed and the RTL has not: the `core_reset`
+run ends with a one-edge core reset after 600 core cycles of
+`m_axis_tready` low, which reaches the delay generator's wait for the
+pixel bus (`go_wait_q`) in reset (MVBF Slice Specification, section 13).
+Run func-7 (`signoff run --only lock,design,bench,mutants,coverage` at
+624ea91) passes every run with the same coverage and mutant figures as
+before. The gate-level runs of full-6 and of release 1.3 ran `core_reset`
+without that reset, and no gate-level run of it has been made since.
+
 | Figure | full-5 (release 1.2) | full-6 (release 1.3) |
 |---|---|---|
 | Setup, func at SS (sign-off / flow) | +23.4 / +16.9 ps | +24.5 / +16.7 ps |
@@ -75,8 +84,8 @@ full-4 and rel-3.
 | Routing, DRC, LVS | clean | 0 router violations after each ECO pass; `routing` (0 opens of 120,546 signal nets, 0 shorts, 0 violations, 770,826 um of wire), `drc` (143 of 714 windows) and `lvs` passed | full-6, b4acc4c |
 | Cell count | about 52,000 | 107,365 logic cells (miss against 52,000; `size` passes against the limit's 104,000) | full-6, 68c2f4c |
 | Pixel interval | 10 L cycles (40 at L = 4) | 39.998 cycles on average, `SUBARRAY_LEN` = 4 | full-6, b4acc4c |
-| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.5%; 29 of 30 (26 set aside by rule and redrawn), 18 of 20 | full-6, b4acc4c |
-| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 6 of 42,252 points by random simulation); `gatesim` 24 of 24 passed | full-6, b4acc4c |
+| Coverage, mutants | 90% lines and branches; 85% / 70% | 99.5% / 91.5%; 29 of 30 (26 set aside by rule and redrawn), 18 of 20 | full-6, b4acc4c; the same in func-7, 624ea91 |
+| Equivalence, gate level | proved, passes | `equiv` and `rtl` passed (`rtl`: 6 of 42,252 points by random simulation); `gatesim` 24 of 24 passed, with the bench before 624ea91 | full-6, b4acc4c |
 | Accuracy | stated | 56.0 dB SNR against float on speckle at L = 4 | model/accuracy.py, 4e306a8 |
 | Slew, capacitance, fanout | within Liberty and SDC limits | met: worst slew 307.3 ps (limit 320), worst load 18.96 of 23.04 fF; neither Liberty nor the SDC limits fanout | full-6, b4acc4c |
 | Hand-off views | LEF, timing model, GDS, stack script, straps and IR map | `make views` builds 20 views; 16 committed views pass `rebuilt`; the timing model check passes at SS and FF in both modes (worst 0.48 of its tolerance) | full-6, b4acc4c |
@@ -215,6 +224,9 @@ the Python packages.
 - Cell count: 107,365 logic cells at synthesis against the specification's
   about 52,000. `size` passes against the limit's 104,000, read as the
   planned size (MVBF Slice Specification, section 12).
+- Gate level: the stalled core reset that ends the `core_reset` run
+  (624ea91) has run on the RTL only. Full-6's `gatesim` (24 of 24) ran the
+  bench before it; the layout and netlist are unchanged.
 - `rtl` passes, but 6 of its 42,252 compare points rest on 20,000 random
   cycles, not on a proof (full-6).
 - `drc` runs the deck on 143 of the die's 714 windows, as sign-off draws
