@@ -624,8 +624,8 @@ holds a pixel's requests for the pixel bus (``go_wait_q``) is certain only
 when the bus is blocked, so ``core_reset`` ends with a one-edge pulse after
 600 core cycles of ``m_axis_tready`` low. If that flag kept its value
 through the reset, a pixel would leave after the reset with no tile sent,
-and the run fails on it (run func-7, on a copy of the RTL without that
-reset). The remaining survivors are listed with the reason no
+and the run fails on it: on a copy of the RTL without that reset, the
+bench reads a pixel that no tile sent where it expects pixel 184. The remaining survivors are listed with the reason no
 test reaches them:
 
 * Chip enable of bank 3 stuck high reads the SRAM in idle cycles, whose data
